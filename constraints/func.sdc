@@ -19,17 +19,6 @@ set memories [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Hold scan shift off, so that capture runs through the functional inputs.
-# The flow reads this file with scan_en_free set, so that scan_en gets its buffer tree
-# and the scan paths get hold repair. scan_en changes only between patterns and is timed
-# in shift mode with its 3 ns budget, so the flow bounds it by half a shift period alone.
-if {[info exists ::scan_en_free]} {
-    set_input_delay 0 -clock clk [get_ports scan_en]
-    set_max_delay 5000 -from [get_ports scan_en]
-} else {
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -37,6 +26,18 @@ set_load 5 [all_outputs]
 # Port delays count from the mean clock arrival at the registers
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
+
+# Hold scan shift off, so that capture runs through the functional inputs.
+# The flow reads this file with scan_en_free set, so that scan_en gets its buffer tree
+# and the scan paths get hold repair. scan_en changes only between patterns, with the
+# clocks stopped, so the flow bounds it by half a shift period and launches it at the
+# mean clock arrival like any other port, which keeps hold repair off its 9,800 loads.
+if {[info exists ::scan_en_free]} {
+    set_input_delay {*}$clk_outside 0 [get_ports scan_en]
+    set_max_delay 5000 -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Reset and scan chains 0 to 6 on clk
 # Budget 400 ps for rst_n, scan_in and scan_out, 45% of the 888.889 ps period as at the pass-through ends, since each comes from or goes to a register beside the macro

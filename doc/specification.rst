@@ -135,7 +135,8 @@ Units and pipeline
      - Flooding, offset and one Montgomery reduction
    * - Stream input
      - 1 beat per cycle
-     - Header, twiddle table, pass 2 schedule, kind and TLAST checks
+     - Registers every beat before it is decoded, then header, twiddle
+       table, pass 2 schedule, kind and TLAST checks
    * - Factor generator
      - 1 factor per cycle
      - Builds r and its powers for each pass 2 row with its own multiplier
@@ -151,7 +152,8 @@ Units and pipeline
      - Pass 2 sum, pass 1 pass-through
    * - Stream output
      - 1 beat per 2 cycles
-     - Four residues per beat, TUSER and TLAST
+     - Four residues per beat, TUSER and TLAST, from a two-entry queue whose
+       data does not depend on ``m_axis_tready``
    * - Register port
      - one access per about 6 ``cfg_clk`` cycles
      - Four-phase crossing to the registers in the compute domain
@@ -187,6 +189,10 @@ The latencies that the pipeline is built from are these:
      - 26
    * - Row transform in a lane
      - 1,024
+   * - Input beat, port to input queue
+     - 1
+   * - Output row sent, to the sequencer
+     - 1
    * - Register access, ``cfg_req`` to ``cfg_ack``
      - 5 to 7 ``cfg_clk`` cycles
    * - Pass-through

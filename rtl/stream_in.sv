@@ -89,6 +89,61 @@ module stream_in
     rst_head_q <= rst;
   end
 
+  // Input register stage.
+  // Each beat is registered before it is decoded, since the input budget
+  // leaves too little of the cycle for the decode and the queue steering.
+  // The port is ready only when the queue takes the staged beat in that same
+  // cycle, so the stage never holds two beats.
+  logic         port_ready;
+  logic         accept;
+  logic         stage_valid;
+  logic [127:0] stage_data;
+  logic [2:0]   stage_user;
+  logic         stage_last;
+  logic         stage_clock;
+  logic         stage_high_clock;
+
+  assign s_axis_tready = port_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_push_q) begin
+      stage_valid <= 1'b0;
+    end else if (port_ready) begin
+      stage_valid <= s_axis_tvalid;
+    end else if (accept) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_ready) begin
+      stage_user <= s_axis_tuser;
+      stage_last <= s_axis_tlast;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (port_ready),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clock)
+  );
+
+  clock_gate u_stage_high_gate (
+    .clk        (clk),
+    .enable     (port_ready),
+    .test_enable(scan_en),
+    .gated_clk  (stage_high_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data[63:0] <= s_axis_tdata[63:0];
+  end
+
+  always_ff @(posedge stage_high_clock) begin
+    stage_data[127:64] <= s_axis_tdata[127:64];
+  end
+
   // Push side
 
   typedef struct packed {
@@ -206,8 +261,8 @@ module stream_in
   schedule_t  schedule_next;
 
   assign row_count = 9'd256 - {1'b0, first_row};
-  assign taken = s_axis_tvalid && s_axis_tready;
-  assign push = taken && s_axis_tuser == expected_kind;
+  assign taken = stage_valid && accept;
+  assign push = taken && stage_user == expected_kind;
 
   // Decode the beat the schedule expects
   always_comb begin
@@ -257,6 +312,17 @@ module stream_in
   assign open_pushed = phase_open(schedule_pushed.phase, sequencer_idle && run && engine_idle);
   assign open_held = phase_open(schedule_held.phase, sequencer_idle && run && engine_idle);
 
+  // Close the port a beat early where the beat still on its way would end
+  // the table or the last row, so that no beat is taken while a pass holds
+  // the input. A beat of the wrong kind would not end it, but is counted.
+  logic      beat_pending;
+  logic      pending_closes;
+  schedule_t schedule_after;
+
+  assign beat_pending = (stage_valid && !accept) || (s_axis_tvalid && port_ready);
+  assign schedule_after = schedule_step(schedule_next, 1'b1, 1'b0, 1'b0, row_count);
+  assign pending_closes = schedule_next.phase != PHASE_HOLD && schedule_after.phase == PHASE_HOLD;
+
   always_ff @(posedge clk) begin
     if (rst_push_q) begin
       phase <= PHASE_IDLE;
@@ -265,7 +331,8 @@ module stream_in
       push_product <= 1'b0;
       noise_rows <= '0;
       pair_rows <= '0;
-      s_axis_tready <= 1'b0;
+      accept <= 1'b0;
+      port_ready <= 1'b0;
       header_start <= 1'b0;
       error_kind <= 1'b0;
       error_tlast <= 1'b0;
@@ -276,10 +343,11 @@ module stream_in
       push_beat <= schedule_next.beat;
       push_noise <= schedule_next.noise;
       push_product <= schedule_next.product;
-      s_axis_tready <= ready_next;
+      accept <= ready_next;
+      port_ready <= ready_next && !(beat_pending && pending_closes);
       header_start <= push && phase == PHASE_IDLE;
       error_kind <= taken && !push;
-      error_tlast <= push && s_axis_tlast != expected_last;
+      error_tlast <= push && stage_last != expected_last;
     end
   end
 
@@ -373,13 +441,13 @@ module stream_in
       if (head_from_spare) begin
         head_data[64*half +: 64] <= spare_data[64*half +: 64];
       end else if (head_from_push) begin
-        head_data[64*half +: 64] <= s_axis_tdata[64*half +: 64];
+        head_data[64*half +: 64] <= stage_data[64*half +: 64];
       end
     end
 
     always_ff @(posedge spare_clock[half]) begin
       if (spare_from_push) begin
-        spare_data[64*half +: 64] <= s_axis_tdata[64*half +: 64];
+        spare_data[64*half +: 64] <= stage_data[64*half +: 64];
       end
     end
   end

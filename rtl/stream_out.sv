@@ -49,143 +49,89 @@ module stream_out
   assign new_data = {sum_data, half};
   assign new_last = beat_index == 6'd63;
 
-  // Output register and skid register
-  logic [127:0] main_data;
-  logic         main_valid;
-  logic         main_last;
-  logic         main_pass2;
-  logic [127:0] skid_data;
-  logic         skid_valid;
-  logic         skid_last;
-  logic         skid_pass2;
-  logic         skid_valid_next;
-  logic         take;
-  logic         main_from_skid;
-  logic         main_from_new;
-  logic         skid_from_new;
-  logic         main_enable_q;
-  logic         skid_enable_q;
-  logic         main_clock;
-  logic         main_high_clock;
-  logic         skid_clock;
-  logic         skid_high_clock;
+  // Two-entry output queue.
+  // Only the read pointer, the count and the sent flags follow m_axis_tready,
+  // and the entries load regardless of it, because the port leaves too little
+  // of the cycle to steer 256 data flops.
+  logic [1:0][127:0] entry_data;
+  logic [1:0]        entry_last;
+  logic [1:0]        entry_pass2;
+  logic [1:0]        entry_enable_q;
+  logic [1:0]        entry_clock;
+  logic [1:0]        entry_high_clock;
+  logic [1:0]        count;
+  logic              write_pointer;
+  logic              write_pointer_next;
+  logic              read_pointer;
+  logic              out_valid;
+  logic              take;
 
-  assign take = main_valid && m_axis_tready;
-  assign main_from_skid = take && skid_valid;
-  assign main_from_new = sum_valid_odd && (!main_valid || (take && !skid_valid));
-  assign skid_from_new = sum_valid_odd && !main_from_new;
-
-  always_comb begin
-    if (skid_from_new) begin
-      skid_valid_next = 1'b1;
-    end else if (main_from_skid) begin
-      skid_valid_next = 1'b0;
-    end else begin
-      skid_valid_next = skid_valid;
-    end
-  end
+  assign take = out_valid && m_axis_tready;
+  assign write_pointer_next = write_pointer ^ sum_valid_odd;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       beat_index <= '0;
-      main_valid <= 1'b0;
-      main_last <= 1'b0;
-      main_pass2 <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_last <= 1'b0;
-      skid_pass2 <= 1'b0;
-      main_enable_q <= 1'b0;
-      skid_enable_q <= 1'b0;
+      count <= '0;
+      out_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      entry_last <= '0;
+      entry_pass2 <= '0;
+      entry_enable_q <= '0;
+      row_sent <= 1'b0;
     end else begin
       if (sum_valid_odd) begin
         beat_index <= beat_index + 6'd1;
+        entry_last[write_pointer] <= new_last;
+        entry_pass2[write_pointer] <= pass2_active;
       end
-      if (main_from_skid || main_from_new) begin
-        main_valid <= 1'b1;
-      end else if (take) begin
-        main_valid <= 1'b0;
+      count <= count + 2'(sum_valid_odd) - 2'(take);
+      out_valid <= count + 2'(sum_valid_odd) - 2'(take) != 2'd0;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer ^ take;
+      entry_enable_q[0] <= sum_next_odd && !write_pointer_next;
+      entry_enable_q[1] <= sum_next_odd && write_pointer_next;
+
+      // Report a sent row a cycle late, to keep the port off the sequencer
+      row_sent <= take && entry_last[read_pointer];
+    end
+  end
+
+  // Gate each half of each entry on its own, at most 64 flops a gate
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_enable_q[entry]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock[entry])
+    );
+
+    clock_gate u_entry_high_gate (
+      .clk        (clk),
+      .enable     (entry_enable_q[entry]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_high_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      if (sum_valid_odd && write_pointer == entry) begin
+        entry_data[entry][63:0] <= new_data[63:0];
       end
-      skid_valid <= skid_valid_next;
-      main_enable_q <= sum_next_odd || skid_valid_next;
-      skid_enable_q <= sum_next_odd;
+    end
 
-      // Move the beat tags with the data
-      if (main_from_skid) begin
-        main_last <= skid_last;
-        main_pass2 <= skid_pass2;
-      end else if (main_from_new) begin
-        main_last <= new_last;
-        main_pass2 <= pass2_active;
-      end
-      if (skid_from_new) begin
-        skid_last <= new_last;
-        skid_pass2 <= pass2_active;
+    always_ff @(posedge entry_high_clock[entry]) begin
+      if (sum_valid_odd && write_pointer == entry) begin
+        entry_data[entry][127:64] <= new_data[127:64];
       end
     end
   end
 
-  clock_gate u_main_gate (
-    .clk        (clk),
-    .enable     (main_enable_q),
-    .test_enable(scan_en),
-    .gated_clk  (main_clock)
-  );
-
-  clock_gate u_main_high_gate (
-    .clk        (clk),
-    .enable     (main_enable_q),
-    .test_enable(scan_en),
-    .gated_clk  (main_high_clock)
-  );
-
-  clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_enable_q),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clock)
-  );
-
-  clock_gate u_skid_high_gate (
-    .clk        (clk),
-    .enable     (skid_enable_q),
-    .test_enable(scan_en),
-    .gated_clk  (skid_high_clock)
-  );
-
-  always_ff @(posedge main_clock) begin
-    if (main_from_skid) begin
-      main_data[63:0] <= skid_data[63:0];
-    end else if (main_from_new) begin
-      main_data[63:0] <= new_data[63:0];
-    end
-  end
-
-  always_ff @(posedge main_high_clock) begin
-    if (main_from_skid) begin
-      main_data[127:64] <= skid_data[127:64];
-    end else if (main_from_new) begin
-      main_data[127:64] <= new_data[127:64];
-    end
-  end
-
-  always_ff @(posedge skid_clock) begin
-    if (skid_from_new) begin
-      skid_data[63:0] <= new_data[63:0];
-    end
-  end
-
-  always_ff @(posedge skid_high_clock) begin
-    if (skid_from_new) begin
-      skid_data[127:64] <= new_data[127:64];
-    end
-  end
-
-  // Drive the port from the output register
-  assign m_axis_tdata = main_data;
-  assign m_axis_tvalid = main_valid;
-  assign m_axis_tlast = main_last;
-  assign m_axis_tuser = main_pass2 ? KIND_PASS2_RESULT : KIND_PASS1_RESULT;
+  // Drive the port from the entry at the read pointer
+  assign m_axis_tdata = entry_data[read_pointer];
+  assign m_axis_tvalid = out_valid;
+  assign m_axis_tlast = entry_last[read_pointer];
+  assign m_axis_tuser = entry_pass2[read_pointer] ? KIND_PASS2_RESULT : KIND_PASS1_RESULT;
   assign beat_sent = take;
-  assign row_sent = take && main_last;
 
 endmodule
