@@ -7,7 +7,11 @@ export NUM_THREADS FLOW_HOME BUILD_DIR
 export TMPDIR := /tmp
 
 YOSYS ?= yosys
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad -exit -no_init -threads $(NUM_THREADS)
+# Detailed routing takes most of the run, so its stages get eight threads, pinned as well
+ROUTE_THREADS ?= 8
+OPENROAD_ROUTE ?= openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 SETTINGS := flow/platform.tcl
 LAYOUT_SETTINGS := $(SETTINGS) flow/layout_platform.tcl flow/layout_settings.tcl
@@ -22,8 +26,14 @@ GLOBAL_DB := $(BUILD_DIR)/5_1_global.odb
 PLACE_DB := $(BUILD_DIR)/5_place.odb
 CTS_DB := $(BUILD_DIR)/6_cts.odb
 GRT_DB := $(BUILD_DIR)/7_grt.odb
+ROUTE_DB := $(BUILD_DIR)/8_route.odb
+ROUTE_SPEF := $(BUILD_DIR)/8_route.spef
+ECO_DB := $(BUILD_DIR)/8_eco.odb
+FINAL_DB := $(BUILD_DIR)/final.odb
+FINAL_GDS := $(BUILD_DIR)/final.gds
+VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt picture ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-final ir-check bumps power-ratios signoff signoff-run picture ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -34,6 +44,10 @@ global: $(GLOBAL_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # Inputs of each stage, by content
 synth_INPUTS := $(RTL_FILES) flow/synth.tcl $(SETTINGS)
@@ -44,6 +58,11 @@ global_INPUTS := $(PDN_DB) flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 place_INPUTS := $(GLOBAL_DB) flow/place.tcl $(LAYOUT_SETTINGS) $(SDC_FILE)
 cts_INPUTS := $(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC_FILE)
 grt_INPUTS := $(CTS_DB) flow/grt.tcl $(LAYOUT_SETTINGS) $(SDC_FILE)
+route_INPUTS := $(GRT_DB) flow/route.tcl $(LAYOUT_SETTINGS)
+extract_INPUTS := $(ROUTE_DB) flow/extract.tcl $(LAYOUT_SETTINGS)
+eco_INPUTS := $(ROUTE_DB) $(ROUTE_SPEF) flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC_FILE)
+final_INPUTS := $(ECO_DB) flow/final.tcl $(LAYOUT_SETTINGS)
+gds_INPUTS := $(FINAL_DB) flow/stream_gds.py
 
 # Rewrite a stage's digest only when its inputs' content changes, so that
 # touched but unchanged files, and outputs rebuilt identical, rerun nothing
@@ -59,6 +78,11 @@ $(BUILD_DIR)/global.sha256: $(PDN_DB)
 $(BUILD_DIR)/place.sha256: $(GLOBAL_DB)
 $(BUILD_DIR)/cts.sha256: $(PLACE_DB)
 $(BUILD_DIR)/grt.sha256: $(CTS_DB)
+$(BUILD_DIR)/route.sha256: $(GRT_DB)
+$(BUILD_DIR)/extract.sha256: $(ROUTE_DB)
+$(BUILD_DIR)/eco.sha256: $(ROUTE_SPEF)
+$(BUILD_DIR)/final.sha256: $(ECO_DB)
+$(BUILD_DIR)/gds.sha256: $(FINAL_DB)
 
 # Stages
 $(SYNTH_DB): $(BUILD_DIR)/synth.sha256
@@ -92,6 +116,29 @@ $(GRT_DB): $(BUILD_DIR)/grt.sha256
 	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found|no valid objects" $(BUILD_DIR)/7_grt.log; then \
 	  echo "grt: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
+$(ROUTE_DB): $(BUILD_DIR)/route.sha256
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(BUILD_DIR)/8_route.log flow/route.tcl
+
+$(ROUTE_SPEF): $(BUILD_DIR)/extract.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/8_extract.log flow/extract.tcl
+
+$(ECO_DB): $(BUILD_DIR)/eco.sha256
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(BUILD_DIR)/8_eco.log flow/eco.tcl
+
+$(FINAL_DB): $(BUILD_DIR)/final.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/9_final.log flow/final.tcl
+
+# The kit's cell layouts merged under the routed DEF
+$(FINAL_GDS): $(BUILD_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/final.def --out $@
+
+# Hand-off views, each timing corner in a session of its own
+views: $(FINAL_DB)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/views_slow.log flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/views_fast.log flow/views.tcl
+	cp $(FINAL_GDS) $(VIEWS_DIR)/nfu.gds
+
 # Checks on the placed design
 ir-estimate: $(PDN_DB)
 	$(OPENROAD) -log $(BUILD_DIR)/4_ir_estimate.log flow/ir_estimate.tcl
@@ -107,6 +154,32 @@ check-gating: $(PLACE_DB)
 
 scan-sim: $(PLACE_DB)
 	python3 scripts/scan_shift_sim.py --odb $(PLACE_DB)
+
+# Checks on the final layout
+check-final: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_final.log scripts/check_floorplan.tcl
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_vt_final.log scripts/check_vt_share.tcl
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_gating_final.log scripts/check_gated_flops.tcl
+	python3 scripts/scan_shift_sim.py --odb $(FINAL_DB)
+
+# Bump feed points for the drop analysis, rewritten from the grid
+bumps: $(PDN_DB)
+	$(OPENROAD) -log $(BUILD_DIR)/bump_sources.log flow/bump_sources.tcl
+
+# Static drop with the planned 1.5 mW per memory and the workload's cell power from sign-off
+ir-check: $(FINAL_DB)
+	$(OPENROAD) -log $(BUILD_DIR)/ir_check.log scripts/ir_check.tcl
+
+# Idle and quarter-rate power against full load, measured by the sign-off power check
+power-ratios: $(FINAL_GDS)
+	python3 scripts/power_ratios.py -j $(NUM_THREADS)
+
+# Every result from a clean checkout, then sign-off and the project's own checks.
+# Run it as make -k signoff to see every miss in one pass.
+signoff: signoff-run ir-check check-final xsim power-ratios limb
+
+signoff-run: bumps $(FINAL_GDS) views
+	signoff run signoff/nfu.toml -j $(NUM_THREADS) --out build/signoff/nfu
 
 # Reset X simulation, on the RTL where Icarus reads it and otherwise on the netlist
 xsim: $(SYNTH_DB)

@@ -6,6 +6,7 @@ set_thread_count $num_threads
 file mkdir $report_dir
 
 read_db $build_dir/6_cts.odb
+set block [ord::get_db_block]
 
 # Set the layers and their adjustment
 set_routing_layers -signal $signal_min_layer-$signal_top_layer \
@@ -20,37 +21,35 @@ pin_access
 tee -variable route_log [list global_route -congestion_report_file $congested_cells \
   -congestion_iterations 50 -allow_congestion -verbose]
 
-# Write the usage table and the overflow count
-set overflow ""
-set table {}
-set in_table 0
-foreach line [split $route_log "\n"] {
-  if { [string match "Layer *Resource*Demand*" $line] } {
-    set in_table 1
+# Read the usage table and the overflow count from the router's log
+proc route_usage {route_log} {
+  set overflow ""
+  set table {}
+  set in_table 0
+  foreach line [split $route_log "\n"] {
+    if { [string match "Layer *Resource*Demand*" $line] } {
+      set in_table 1
+      set table {}
+    }
+    if { $in_table } {
+      lappend table $line
+    }
+    if { [regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total] } {
+      set overflow $total
+      set in_table 0
+    }
   }
-  if { $in_table } {
-    lappend table $line
+  if { $overflow eq "" } {
+    error "grt: the router printed no usage table"
   }
-  if { [regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total] } {
-    set overflow $total
-    set in_table 0
-  }
+  return [list $overflow [join $table "\n"]]
 }
-if { $overflow eq "" } {
-  error "grt: the router printed no usage table"
-}
-set congestion_report $report_dir/grt_congestion.rpt
-set stream [open $congestion_report w]
-puts $stream [join $table "\n"]
-puts $stream "\nGlobal route overflow: $overflow"
-close $stream
+
+lassign [route_usage $route_log] overflow table
 puts "Global route overflow: $overflow"
 
 # Check the antenna rules on the routing guides
 set antenna_nets [check_antennas -report_file $report_dir/grt_antenna.rpt]
-set stream [open $congestion_report a]
-puts $stream "Nets breaking antenna rules: $antenna_nets"
-close $stream
 
 # Load the slow and fast corners and the constraints of the built tree
 source $platform_dir/liberty_suppressions.tcl
@@ -69,12 +68,44 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# Report timing on the routes, setup at the slow corner and hold at the fast one
 set report $report_dir/grt_timing.rpt
 report_wns > $report
 report_tns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+puts "Timing on the first routes:"
+puts [exec cat $report]
+
+# Repair what the routes' parasitics show, and route the changes again
+set_dont_use $dont_use_cells
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $congested_cells \
+  -allow_congestion -verbose]
+estimate_parasitics -global_routing
+puts "Repair on the routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Write the usage table and the overflow of the repaired routes
+lassign [route_usage $route_log] overflow table
+set congestion_report $report_dir/grt_congestion.rpt
+set stream [open $congestion_report w]
+puts $stream $table
+puts $stream "\nGlobal route overflow: $overflow"
+puts $stream "Nets breaking antenna rules on the first routes: $antenna_nets"
+close $stream
+puts "Global route overflow after repair: $overflow"
+
+# Report timing on the routes, setup at the slow corner and hold at the fast one
+report_wns > $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \

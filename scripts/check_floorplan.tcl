@@ -57,13 +57,26 @@ verdict [expr {abs($utilization - $target_utilization) <= 0.02}] utilization \
      [expr {100 * $target_utilization}]]
 odb::dbDatabase_destroy $floorplan_db
 
-# The placed database for everything else
-puts "Reading $build_dir/5_place.odb"
-read_db $build_dir/5_place.odb
+# The placed or final database for everything else
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
+puts "Reading $db_file"
+read_db $db_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Utilization of this database, for the record, with taps and fill left out
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} } {
+    continue
+  }
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "INFO  %-24s %.1f%% of the core in %s" utilization_now \
+  [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}] [file tail $db_file]]
 
 # Outline
 set ratio [expr {double([$die dx]) / [$die dy]}]

@@ -1,8 +1,12 @@
 # Sines-NFU hard macro, sign-off configuration
 
-include = "signoff/nfu.limits.toml"
+include = ["signoff/nfu.limits.toml", "signoff/nfu_bumps.toml"]
 design = "design.json"
 patience = 4
+
+# The bench run whose activity gives power, full load unless the power ratios ask for another
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/nfu/1_synth.v"
@@ -73,6 +77,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# Full load over the workload run's window, and the bump feed points of the plan's
+# model in signoff/nfu_bumps.toml
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=$power_run"
+from_ns = "${power_run}_from_ns"
+to_ns = "${power_run}_to_ns"

@@ -70,7 +70,13 @@ placement.
 | `make scan` | scan flops swapped in, `2_scan.odb` |
 | `make floorplan`, `make pdn` | outline, memories, pins, taps and the power grid |
 | `make global`, `make place` | global placement with scan stitching, then repair, `5_place.odb` |
-| `make cts`, `make grt` | clock tree with timing repair, then global route (not in CI) |
+| `make cts`, `make grt` | clock tree with timing repair, then global route with repair on its parasitics |
+| `make route`, `make eco` | detailed route, then the timing ECO on the extracted routes |
+| `make final`, `make gds` | fill, `final.odb`, `final.def` and the netlist, then `final.gds` |
+| `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
+| `make signoff` | every result from a clean checkout, the whole sign-off run and the project's own checks on the final layout (use `make -k signoff` to see every miss) |
+| `make check-final`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, and the power ratios |
+| `make bumps` | rewrites `signoff/nfu_bumps.toml`, the bump feed points of the drop analysis |
 | `make check-floorplan`, `make scan-sim` | floorplan, pin and scan targets, and the shift simulation |
 | `make check-vt`, `make check-gating`, `make xsim` | SLVT share, gated-flop share, four-state reset check |
 | `make ir-estimate`, `make picture` | drop on the placed grid, and `runs/place.png` |
