@@ -140,8 +140,8 @@ module ntt_engine
     end
   end
 
-  clock_gate u_gate_load (.clk(clk), .enable(load_ready), .test_enable(scan_en), .gated_clk(load_clk));
-  clock_gate u_gate_word (.clk(clk), .enable(load_ready), .test_enable(scan_en), .gated_clk(word_clk));
+  clock_gate u_gate_load (.clk(clk), .enable(load_accept), .test_enable(scan_en), .gated_clk(load_clk));
+  clock_gate u_gate_word (.clk(clk), .enable(load_accept), .test_enable(scan_en), .gated_clk(word_clk));
 
   always_ff @(posedge load_clk) begin
     if (load_accept) begin

@@ -97,6 +97,8 @@ module stream_in
   logic         port_ready;
   logic         accept;
   logic         stage_valid;
+  logic         stage_valid_next;
+  logic         stage_load;
   logic [127:0] stage_data;
   logic [2:0]   stage_user;
   logic         stage_last;
@@ -104,19 +106,19 @@ module stream_in
   logic         stage_high_clock;
 
   assign s_axis_tready = port_ready;
+  assign stage_load = port_ready && s_axis_tvalid;
+  assign stage_valid_next = port_ready ? s_axis_tvalid : stage_valid && !accept;
 
   always_ff @(posedge clk) begin
     if (rst_push_q) begin
       stage_valid <= 1'b0;
-    end else if (port_ready) begin
-      stage_valid <= s_axis_tvalid;
-    end else if (accept) begin
-      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= stage_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_ready) begin
+    if (stage_load) begin
       stage_user <= s_axis_tuser;
       stage_last <= s_axis_tlast;
     end
@@ -124,14 +126,14 @@ module stream_in
 
   clock_gate u_stage_gate (
     .clk        (clk),
-    .enable     (port_ready),
+    .enable     (stage_load),
     .test_enable(scan_en),
     .gated_clk  (stage_clock)
   );
 
   clock_gate u_stage_high_gate (
     .clk        (clk),
-    .enable     (port_ready),
+    .enable     (stage_load),
     .test_enable(scan_en),
     .gated_clk  (stage_high_clock)
   );
@@ -416,8 +418,8 @@ module stream_in
     end else begin
       head_role <= head_role_next;
       spare_role <= spare_role_next;
-      head_enable_q <= {2{ready_next || |spare_role_next}};
-      spare_enable_q <= {2{ready_next}};
+      head_enable_q <= {2{(ready_next && stage_valid_next) || |spare_role_next}};
+      spare_enable_q <= {2{ready_next && stage_valid_next}};
     end
   end
 
