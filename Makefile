@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-final ir-check bumps power-ratios signoff signoff-run picture ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -190,6 +190,12 @@ picture: $(PLACE_DB)
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACE_DB) PICTURE_PNG=$(BUILD_DIR)/place.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	magick $(BUILD_DIR)/place.png -resize 600x -colors 32 runs/place.png
+
+# Small picture of the routed layout for the README
+picture-final: $(FINAL_DB)
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(BUILD_DIR)/layout.png \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	magick $(BUILD_DIR)/layout.png -resize 600x -colors 32 runs/layout.png
 
 # Reference model and its vectors
 model-test:

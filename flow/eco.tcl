@@ -27,7 +27,11 @@ set_routing_layers -signal $signal_min_layer-$signal_top_layer \
 set_global_routing_layer_adjustment $signal_min_layer-$signal_top_layer $routing_adjustment
 set_dont_use $dont_use_cells
 
-# Read the routed wires' parasitics, extracted in a session of their own
+# Read the routed wires' parasitics, extracted in a session of their own.
+# Placement estimates come first, so that the nets that the repair changes are
+# estimated from placement and not from routing guides, which the resizer cannot
+# rebuild on a routed database (RSZ-0074).
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/8_route.spef
 read_spef -corner fast $build_dir/8_route.spef
 
@@ -62,15 +66,109 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold first, then setup, with a few picoseconds over the extracted figures.
-# The routing guides are dropped first, so that changed nets are estimated from placement,
-# since the resizer cannot rebuild trees from guides on nets that the detailed router
-# laid differently (RSZ-0074). Global routing runs afresh below.
-foreach net [$block getNets] {
-  $net clearGuides
+# Find instances by the names that timing reports print, without escapes
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
+proc instance_of_pin {name} {
+  set slash [string last / $name]
+  if { $slash < 0 || ![dict exists $::instances [string range $name 0 [expr {$slash - 1}]]] } {
+    return NULL
+  }
+  return [dict get $::instances [string range $name 0 [expr {$slash - 1}]]]
+}
+
+# Give the next stronger cell of the same function and threshold, or NULL
+proc stronger_master {master} {
+  if { ![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(S?L)$} [$master getName] -> function drive suffix vt] } {
+    return NULL
+  }
+  set strength [string map {p .} $drive]
+  set best NULL
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { ![regexp "^${function}x(\[0-9p\]+)f?_ASAP7_75t_${vt}\$" $name -> other] || [string match *p* $other] } {
+        continue
+      }
+      set other_strength [string map {p .} $other]
+      if { $other_strength > $strength && ($best eq "NULL" || $other_strength < $best_strength) } {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+# Repair hold with buffers, keeping a few picoseconds over the extracted figures
 repair_timing -hold -hold_margin 4 -setup_margin 2
-repair_timing -setup -setup_margin 2 -skip_gate_cloning
+
+# Repair setup by threshold swaps alone. An SLVT twin has the footprint and pins of its
+# LVT cell, so the swap needs no new wires, and the resizer's own setup repair cannot
+# run here, as it rebuilds changed nets from routes that it cannot read (RSZ-0074).
+set swaps 0
+set swap_margin 3
+for {set round 0} {$round < 6} {incr round} {
+  set swapped_now 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [instance_of_pin [get_full_name $pin]]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set output [$inst getFirstOutput]
+      if { ![regexp {^(.*_ASAP7_75t_)L$} $master -> base] || [string match ICG* $master]
+           || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK") } {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${base}SL]
+      if { $twin ne "NULL" } {
+        $inst swapMaster $twin
+        incr swapped_now
+      }
+    }
+  }
+  puts "Setup swap round $round: $swapped_now cells to SLVT"
+  incr swaps $swapped_now
+  if { $swapped_now == 0 } {
+    break
+  }
+}
+
+# Repair slew by a stronger driver on each net whose pins exceed the limit at any corner.
+# The resizer's own repair would buffer, which it cannot do on a routed database (RSZ-0074),
+# and this comes after the hold repair, which stops on the swapped drivers' nets (EST-0104).
+set upsized 0
+foreach scene {slow fast} {
+  tee -variable slew_log -quiet [list report_check_types -max_slew -violators -scenes $scene]
+  set drivers {}
+  foreach line [split $slew_log "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+      set inst [instance_of_pin $pin]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set load [$inst findITerm [lindex [split $pin /] end]]
+      set driver [[$load getNet] getFirstOutput]
+      if { $driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0 } {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  foreach inst $drivers {
+    set stronger [stronger_master [$inst getMaster]]
+    if { $stronger ne "NULL" } {
+      puts "Slew: [$inst getName] [[$inst getMaster] getName] to [$stronger getName]"
+      $inst swapMaster $stronger
+      incr upsized
+    }
+  }
+}
 
 # Legalize, moving only new and resized cells so that the rest of the routing stands
 set locked {}
@@ -133,17 +231,20 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 >> $report
-puts [exec tail -n +1 $report | head -20]
+set stream [open $report]
+puts [join [lrange [split [read $stream] "\n"] 0 10] "\n"]
+close $stream
 
 if { $violations > 0 || $antenna_nets > 0 } {
   error "eco: $violations routing violations and $antenna_nets antenna nets, see $report_dir"

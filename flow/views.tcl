@@ -52,11 +52,14 @@ write_verilog -remove_cells [list FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* TAPCE
   $views_dir/nfu.v
 write_sdc -no_timestamp $views_dir/nfu_func.sdc
 
-# Write the pin order, edge by edge, in the order the chip sees each edge
+# Write the signal pin order, edge by edge, west to east and south to north
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pins {}
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

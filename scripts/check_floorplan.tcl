@@ -339,7 +339,7 @@ proc is_register { inst } {
 }
 proc find_stage { net forward depth } {
   set found {}
-  if { $depth > 4 } {
+  if { $depth > 12 } {
     return $found
   }
   foreach iterm [$net getITerms] {
@@ -403,10 +403,21 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# On a routed database, count the signal wires above the top layer
 set wired 0
+set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
-    incr wired
+  if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" } {
+    continue
+  }
+  incr wired
+  $decoder begin [$net getWire]
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$top getRoutingLevel] } {
+      incr high_wires
+    }
   }
 }
 set supply_layers [dict create]
@@ -424,10 +435,10 @@ foreach net [$block getNets] {
 set max_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 verdict [expr {$signal_top_layer eq $limit_top_layer && $supply_top_layer eq $limit_supply_layer \
                  && $max_layer ne "NULL" && [$max_layer getName] eq $limit_top_layer \
-                 && $high_signals == 0 && $wired == 0}] routing_layers \
-  [format "flow %s, database %s, limit %s, %d pins above it, %d nets already routed" \
+                 && $high_signals == 0 && $high_wires == 0}] routing_layers \
+  [format "flow %s, database %s, limit %s, %d pins and %d wire shapes above it in %d routed nets" \
      $signal_top_layer [expr {$max_layer eq "NULL" ? "unset" : [$max_layer getName]}] \
-     $limit_top_layer $high_signals $wired]
+     $limit_top_layer $high_signals $high_wires $wired]
 verdict [expr {[dict exists $supply_layers $limit_supply_layer] \
                  && [dict exists $supply_layers [[$tech findRoutingLayer 8] getName]]}] supply_layers \
   "supply straps on [lsort [dict keys $supply_layers]]"
@@ -447,6 +458,28 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_sdc $::env(SDC_FILE)
+# Follow a net through the buffers and inverters that hold repair adds, to the
+# nets that it reaches
+proc through_buffers { net } {
+  set reached [list $net]
+  set pending [list $net]
+  while { [llength $pending] && [llength $reached] < 64 } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]] } {
+        set output [[$iterm getInst] getFirstOutput]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $reached } {
+          lappend reached [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
 set chain_lengths {}
 set chained 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
@@ -456,7 +489,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   set last ""
   while { $net ne "NULL" } {
     set next "NULL"
-    foreach iterm [$net getITerms] {
+    foreach iterm [concat {*}[lmap reached [through_buffers $net] {$reached getITerms}]] {
       if { [[$iterm getMTerm] getName] eq "SI" } {
         set inst [$iterm getInst]
         incr length
@@ -475,20 +508,11 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   }
   set ends_at_port 0
   if { $last ne "" } {
-    set tail_net [[$last findITerm QN] getNet]
     set port_name "scan_out\[$index\]"
-    foreach bterm [$tail_net getBTerms] {
-      if { [$bterm getName] eq $port_name } {
-        set ends_at_port 1
-      }
-    }
-    foreach iterm [$tail_net getITerms] {
-      set driven [[$iterm getInst] findITerm Y]
-      if { $driven ne "NULL" && [$driven getNet] ne "NULL" } {
-        foreach bterm [[$driven getNet] getBTerms] {
-          if { [$bterm getName] eq $port_name } {
-            set ends_at_port 1
-          }
+    foreach tail_net [through_buffers [[$last findITerm QN] getNet]] {
+      foreach bterm [$tail_net getBTerms] {
+        if { [$bterm getName] eq $port_name } {
+          set ends_at_port 1
         }
       }
     }
