@@ -4,8 +4,34 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro with its GDS, LEF, Liberty timing
 models at SS and FF, the final netlist, the parasitics, the SDC of each mode
 and its pin order. This document lists what you need to place and connect the
-macro in a cluster. The block is placed but not yet routed, so the views are
-not built yet, and the figures below are those of the placed design.
+macro in a cluster. ``make views`` builds them from the final layout into
+``build/nfu/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``nfu.gds``
+     - Layout, with the memories as empty cells, since the kit draws no
+       layout for them
+   * - ``nfu.lef``
+     - Abstract with pins, obstructions and the ``VDD`` and ``VSS`` pins on M9
+   * - ``nfu_slow.lib``, ``nfu_fast.lib``
+     - Timing models at SS and FF in ``func``, each written in a session with
+       that corner alone
+   * - ``nfu.v``
+     - Final netlist without fill and tap cells
+   * - ``nfu.spef``
+     - Parasitics of the routed wires
+   * - ``nfu_func.sdc``
+     - The functional constraints as the models were written from
+   * - ``nfu_pins.csv``
+     - Pin order, edge by edge, with layer and position
+
+The timing models are written without a driving cell on the inputs, so that
+the chip's own drivers are timed at the top and not counted twice.
 
 Placement and pins
 ------------------
@@ -34,7 +60,7 @@ faces the scratchpad.
 The pins sit at two routing tracks on M4 and M6 on the east and west edges
 and on M5 and M7 on the north and south edges. Each pass-through bit leaves on
 the east edge at the height and layer where it enters on the west edge. The
-outline of the placed design is 179.8 x 119.9 um. Route nothing on M8 and M9
+outline is 179.82 x 119.88 um. Route nothing on M8 and M9
 over the macro, since they carry its power mesh.
 
 Clocks and resets
@@ -53,8 +79,10 @@ Power
 The macro has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh. Its
 static IR drop was computed with the following feed model, which the chip team
 must confirm: each rail has one micro-bump per 50 x 50 um of the die, feeding
-the M9 straps under a 16 um pad. The macro's own drop then stays within 2% of
-the supply. In a hierarchy the drop of the chip grid adds to the macro's, so
+the M9 straps under a 16 um pad. With 1.5 mW per memory and the workload's
+cell power, the macro's own drop is 0.99% on ``VDD`` and 0.92% on ``VSS``.
+With the power that the memories' Liberty views state it is 2.54% and 2.11%,
+so the memories' real power must be confirmed. In a hierarchy the drop of the chip grid adds to the macro's, so
 the chip's share must be budgeted against the same 2%.
 
 Test
@@ -62,6 +90,6 @@ Test
 
 ``scan_en`` high selects scan shift at up to 100 MHz on both clocks. The
 memories are disabled while ``scan_en`` is high. ``scan_in[7:0]`` and
-``scan_out[7:0]`` are the chains. Chains 0 to 6 are on ``clk`` with 1,386 or
-1,387 flops each, and chain 7 is on ``cfg_clk`` with 95 flops. Each flop
+``scan_out[7:0]`` are the chains. Chains 0 to 6 are on ``clk`` with 1,406 or
+1,407 flops each, and chain 7 is on ``cfg_clk`` with 95 flops. Each flop
 inverts the shifted bit.

@@ -232,10 +232,10 @@ and the scratchpad has transposed it. The twiddle memory is rewritten only
 while the block is idle. A limb with both passes therefore takes about
 524,288 cycles with one lane (262,144 with two), plus the fill, drain and
 pass boundary, plus the scratchpad's turnaround. The whole-limb run of the
-testbench (``make limb``) measures 525,477 cycles from the first header beat
-to the last pass 2 beat with no scratchpad delay: 262,913 for pass 1 with its
-header and table, 3 cycles from the last pass 1 beat to the first noise beat,
-and 262,561 for pass 2. The last pass 1 result leaves 1,318 cycles before the
+testbench (``make limb``) measures 525,481 cycles from the first header beat
+to the last pass 2 beat with no scratchpad delay: 262,915 for pass 1 with its
+header and table, 4 cycles from the last pass 1 beat to the first noise beat,
+and 262,562 for pass 2. The last pass 1 result leaves 1,320 cycles before the
 first pass 2 result, so the pass boundary costs about one row time.
 
 Memories
@@ -352,9 +352,9 @@ Scan
 ~~~~
 
 Every flop is a scan flop (SDFHx1), and the chains never mix clocks. The
-block has 9,799 flops, 95 of them on ``cfg_clk``. The configuration-side
+block has 9,939 flops, 95 of them on ``cfg_clk``. The configuration-side
 flops form chain 7 alone. The compute-side flops are split into chains 0 to
-6 of equal length, 1,386 or 1,387 flops, so a pattern shifts in 1,387
+6 of equal length, 1,406 or 1,407 flops, so a pattern shifts in 1,407
 cycles of 10 ns. Eight scan ports on each side fit the south edge beside the
 register port and the clocks. The chains are
 stitched after placement, by location, from the south edge and back, so that
@@ -416,8 +416,9 @@ synthesized area at 54% utilization of standard cells and memories over the
 core. The first estimate, with two lanes, nine memories, about 7,500 scan
 flops and 50,000 cells, gave a core of about 165 x 110 um. The synthesized
 block with one lane has seven memories of 2,368 um2 in all and 8,674 um2 of
-standard cells after scan replacement (59,551 cells, 9,799 flops), so at 54%
-the core is 177.7 x 116.6 um inside a die of 179.8 x 119.9 um. The floorplan
+standard cells after scan replacement (8,749 um2 with the registered stream
+ports, 9,939 flops), so at 54% the core is 177.7 x 116.6 um inside a die of
+179.8 x 119.9 um. The floorplan
 script computes the outline from the netlist, so it follows the design.
 
 .. list-table::

@@ -3,7 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 SS (0.63 V, 100 C) in ``func`` with placement parasitics and ideal clocks
-unless the record says otherwise. Area is standard-cell area without the
+unless the row or the record says otherwise. From run 7 on, timing is the
+sign-off run's, on extracted parasitics with the built tree, and hold is the
+worst over SS, TT and FF. Area is standard-cell area without the
 memories.
 
 .. list-table::
@@ -79,3 +81,23 @@ memories.
      - not routed
      - about 69,200 (59,220 + 1,455 + 8,421 + 69)
      - not reported
+   * - :doc:`r07_first_route`
+     - 4510fe8 RTL, 86ffbdd flow
+     - GDS and a whole sign-off run
+     - -1.40 at sign-off
+     - -1.40
+     - +3.4 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,953 synthesized
+     - 9,764 (sign-off)
+   * - :doc:`r08_signoff`
+     - 08bb358 RTL, f08ff4d flow
+     - GDS, whole sign-off run, recorded
+     - +4.3 at sign-off
+     - 0
+     - +5.6 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,995 synthesized
+     - 9,727 (sign-off)

@@ -8,48 +8,60 @@ it modulo q = 2^32 - 2^k + 1, transforms it with a two-pass negacyclic NTT and
 adds it to a ciphertext row and a public-key product row. The chip carries
 eight of them.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It has been taken through placement at the
-real clock on its designed floorplan, and a first clock tree and global route
-have been built. Timing after the tree is not closed yet, and detailed
-routing, GDS and the whole sign-off run are still to come. The open items are
-listed below and in `signoff/pending`.
+The block has been built at full size from RTL to GDS on its designed
+floorplan, and the whole sign-off run has been made on the result (run 8,
+runs/r08_signoff.rst). It is **not signed off**: the run ends in SIGNOFF FAIL
+with 27 checks passed. Setup and hold are met at every corner in both modes.
+The static drop check fails on the memories' Liberty power, which the
+specification's limit does not assume, and is listed as a fault of the
+command (`tool:`) with the project's own check standing in. The record check
+failed only because no figures had been recorded yet; they were then recorded
+from the same database in `runs/signoff.csv`. The open items are in the
+table below and in `signoff/pending`.
+
+The RTL is frozen at commit 08bb358. An RTL change after it needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run and commit |
-|---|---|---|---|
-| Row pass, cycles times lanes | at most 1,024 | 1,024 (one lane, a row every 1,024 cycles) | bench `test=workload`, 1a0bfa7 |
-| Limb time, both passes | stated in the specification | 525,477 cycles (524,288 + 1,189) | `make limb`, 6680d5f with the limb run |
-| Butterfly lanes | 1 or 2, whichever is nearer 50,000 cells | 1 | runs/r01_lane_count.rst, 0f835e2 |
-| Cells | planned 50,000, ceiling 100,000 | 59,558 synthesized at 0f835e2, 59,220 placed (taps aside) | runs/r01_lane_count.rst, runs/r05_placement_gates.rst |
-| Bench, bit-exact against the model | every run passes | 7 of 7 | `signoff --only lock,design,bench,mutants`, 1a0bfa7 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | same run |
-| Placed WNS at SS in `func` | within 5% of the period (-44 ps) | 0 ps (worst slack +3.3 ps) | runs/r05_placement_gates.rst, 1a0bfa7 |
-| SLVT share | at most 32% | 9.1% of placed cells | `scripts/check_vt_share.tcl` on run 5 |
-| Flops behind clock gates | at least 90% | 94.6% on the placed netlist | `scripts/check_gated_flops.tcl` on run 5 |
-| Floorplan and scan targets | every item | 55 of 55 | `scripts/check_floorplan.tcl` on run 5 |
-| Scan shift through every chain | every chain | 8 of 8 | `scripts/scan_shift_sim.py` on run 5 |
-| Coverage | 90% of lines and branches | 99.4% and 98.5% | `signoff --only coverage`, 1a0bfa7 |
-| Control outputs known after reset | no X | 58 of 58 checks | `make xsim` on the RTL, 1a0bfa7 |
-| Bench on the netlists | every run, random and all-ones starts | 14 of 14 | trial `gatesim` on the synthesized and run 5 netlists, 0b333f5 |
-| Structure and crossings | no unlisted item | passed (7 of 7, 6 of 6) | trial sign-off run on the run 5 database, 0b333f5 |
-| Setup after the clock tree and at global route | no negative slack | -23.1 ps and -65.4 ps at SS, hold -6.7 ps at FF, overflow 0 | runs/r06_cts_grt.rst |
-| Static IR drop | 2% per rail | 2.58% estimated, open | `flow/ir_estimate.tcl` on the run 4 grid, vectorless power |
-| Power ratios at TT | idle 15%, quarter rate 40% of full load | not measured | |
-| Setup and hold at SS and FF, both modes | no negative slack | not run | |
-| Sign-off | SIGNOFF PASS | not run | |
+Figures are from run 8 (RTL 08bb358, flow f08ff4d) unless the row says
+otherwise.
 
-The drop estimate uses 90.7 mW of vectorless cell power at an input activity
-of 0.2, about three times the density that the grid was sized for, so it is
-listed as open until the workload's power is measured. Memory timing rests on
-typical-only Liberty and is an estimate.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Row pass, cycles times lanes | at most 1,024 | 1,024 (one lane, a row every 1,024 cycles) | sign-off bench `test=workload` |
+| Limb time, both passes | stated in the specification | 525,481 cycles (524,288 + 1,193): pass 1 262,915, pass 2 262,562 | `make limb` |
+| Butterfly lanes | 1 or 2, whichever is nearer 50,000 cells | 1 | runs/r01_lane_count.rst, 0f835e2 |
+| Cells | planned 50,000, at most 1.5 times | 59,995 synthesized (sign-off `size`), 62,634 placed with taps | sign-off, `make place` |
+| Bench, bit-exact against the model | every run passes | 7 of 7 on the RTL, 14 of 14 on the two netlists | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| Setup at SS, both modes | no negative slack | +4.3 ps worst | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | no negative slack | +5.6 ps worst | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passed | sign-off `electrical` |
+| Clocks and port skew | within 5% of the period | passed | sign-off `clocks` |
+| DRC, LVS, routing | no violation | passed (0 router violations) | sign-off `drc`, `lvs`, `routing` |
+| Equivalence and RTL match | proved | passed | sign-off `equiv`, `rtl` |
+| Static IR drop, 1.5 mW per memory | 2% per rail | 0.99% VDD, 0.92% VSS | `scripts/ir_check.tcl` |
+| Static IR drop, sign-off | 2% per rail | 2.54% VDD, 2.11% VSS, open (`tool:`) | sign-off `ir`, with the memories' Liberty power |
+| SLVT share | at most 32% | 6.9% (4,807 of 69,607 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
+| Flops behind clock gates | at least 90% | 94.6% (9,398 of 9,939 flops, 197 gates) | `scripts/check_gated_flops.tcl` on `final.odb` |
+| Floorplan and scan targets | every item | 55 of 55 | `scripts/check_floorplan.tcl` on `final.odb` |
+| Scan shift through every chain | every chain | 8 of 8 chains (1,406 and 1,407 flops on `clk`, 95 on `cfg_clk`) | `scripts/scan_shift_sim.py` on `final.odb` |
+| Control outputs known after reset | no X | passed | `make xsim` |
+| Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 14.9%, quarter rate 39.9% (2.92 and 7.83 mW of 19.62 mW) | `scripts/power_ratios.py` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed `ir` and `record` | `make -k signoff` |
+
+Memory timing and power rest on the kit's typical-only fakeram views and are
+estimates.
 
 ## Using the repository
 
 The tools are the machine's: Yosys (with `read_slang`), OpenROAD, Verilator,
-Icarus Verilog, ImageMagick for the layout picture, Python 3 and the sign-off
+Icarus Verilog, ImageMagick for the layout pictures, Python 3, a Python with
+the `klayout` module for the GDS stream (`PYTHON_EXE`), and the sign-off
 command `signoff`, which the project needs and does not contain. The ASAP7
 platform files are read where they lie in `$FLOW_HOME/platforms/asap7`.
 
@@ -75,16 +87,17 @@ placement.
 | `make final`, `make gds` | fill, `final.odb`, `final.def` and the netlist, then `final.gds` |
 | `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make signoff` | every result from a clean checkout, the whole sign-off run and the project's own checks on the final layout (use `make -k signoff` to see every miss) |
-| `make check-final`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, and the power ratios |
+| `make check-final`, `make ir-check`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, the drop with the planned memory power, and the power ratios |
 | `make bumps` | rewrites `signoff/nfu_bumps.toml`, the bump feed points of the drop analysis |
 | `make check-floorplan`, `make scan-sim` | floorplan, pin and scan targets, and the shift simulation |
 | `make check-vt`, `make check-gating`, `make xsim` | SLVT share, gated-flop share, four-state reset check |
-| `make ir-estimate`, `make picture` | drop on the placed grid, and `runs/place.png` |
+| `make ir-estimate`, `make picture`, `make picture-final` | drop on the placed grid, and the layout pictures |
 | `make limb` | the whole-limb run outside CI, which prints the limb time |
 | `make model-test`, `make vectors` | model tests, and the vectors in `tests/cases/` |
 
 Each stage reruns only when the content of its inputs changes, and the flow
-repeats exactly at its pinned four threads. `build/` may be a link to a cache
+repeats exactly at its pinned threads (four, and eight for detailed routing
+and the ECO). `build/` may be a link to a cache
 folder.
 
 ## Contents
