@@ -126,3 +126,6 @@ The power ratios pass with little to spare. Against run 7, the idle gates of
 commit 08bb358 took 1.5 mW off idle and 0.9 mW off the quarter rate. What
 remains in idle is mostly the clock tree above the gates, built of BUFx12
 alone, and about 540 control flops outside any gate.
+
+The power-ratio script failed, as it should, when the workload run was given
+as the idle run (100% of full load against the 15% limit).
