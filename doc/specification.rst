@@ -443,7 +443,8 @@ script computes the outline from the netlist, so it follows the design.
    * - NTT
      - centre
      - Each lane between the two memories of its pair, pin edges facing the
-       lane. The twiddle memory north of the lanes.
+       lane, on a lane pitch of 60 um. The lanes are centred in the region
+       under the twiddle memory, which sits north of them.
    * - Input path
      - north, centre-west
      - Stream input, header registers, factor generator, inter-pass multiply
@@ -455,7 +456,15 @@ script computes the outline from the netlist, so it follows the design.
      - Register port, crossing, sequencer
 
 The memories' pins all lie on one edge (M4), so every memory is turned to face
-the logic that it serves. Memories sit flush with the core edge or at least
+the logic that it serves.
+
+With one lane the pair is placed by the lane's data flow. Both row buffers
+are read and written by the same lane logic, and the drained rows go north to
+the output adder, so the pair is centred in the NTT region under the twiddle
+memory, 60 um apart edge to edge. An earlier floorplan spread the pair across
+the whole region, one buffer flush with the east edge. Placement then put the
+lane's logic around x = 150 um, near the east buffer and the output, and left
+the west buffer 73 um from the logic that its pins serve. Memories sit flush with the core edge or at least
 15 um from it, so that no row beside a memory loses its taps. Each memory has
 a halo with room for about five hold buffers on every input. The memories
 block M1 to M4 only, so the pass-through may cross them on M6.
@@ -487,13 +496,66 @@ the band's height of 24 um.
 Power
 ~~~~~
 
-The grid uses M1 and M2 rails, M5 and M6 straps that also reach the memories'
-M4 supply pins, M7 straps, and an M8 and M9 mesh. Signals route on M1 to M7.
-Static IR drop must stay within 2% per rail at TT with the full workload and
-1.5 mW per memory. The feed points model the chip's micro-bump array: each
-rail gets one bump per 50 x 50 um of the die, fed over the M9 straps under a
-16 um pad. *Integration* states this as an assumption for the chip team to
-confirm.
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9
+mesh. Signals route on M1 to M7. Static IR drop must stay within 2% per rail
+at TT with the full workload and 1.5 mW per memory. The feed points model the
+chip's micro-bump array: each rail gets one bump per 50 x 50 um of the die,
+fed over the M9 straps under a 16 um pad. *Integration* states this as an
+assumption for the chip team to confirm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width
+     - Pitch of a rail
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - core straps
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - core straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - core straps
+   * - M8, M9
+     - 1.6 um
+     - 8.0 um
+     - mesh, M9 carries the block's supply pins
+   * - M5 over memories
+     - 0.12 um
+     - 1.08 um
+     - crosses every M4 supply pin of a memory
+   * - M6 over memories
+     - 0.288 um
+     - 2.16 um
+     - ties the memory's M5 straps together
+   * - M7 over memories
+     - 0.544 um
+     - 4.32 um
+     - carries the memory's current to the M8 mesh
+
+The memory straps are sized from the largest current. The kit's Liberty view
+of a row buffer draws 6.2 mW on the workload (8.9 mA at 0.7 V), and a table
+or twiddle memory 3.2 mW, both well above the 1.5 mW that the drop limit
+assumes. A memory's M4 supply pins are 0.096 um wide at 0.768 um pitch for
+each rail, so a row buffer (8.36 x 33.6 um) has 44 of each. The core's M5
+straps alone cross such a memory once or twice, and all of its current then
+flows through one or two strap segments and their vias. The memory straps
+cross it seven times for each rail, which gives about 300 vias of each rail to
+M4, so that each carries about 30 uA. Fifteen M6 straps and two M7 straps of
+each rail then take the current to the mesh. A grid that meets 2% with the
+Liberty figures also meets it at 1.5 mW per memory, since the static drop only
+grows with current.
 
 Budgets
 -------

@@ -133,16 +133,19 @@ put_macro [lindex $tables 1] 0 $lower_y MY
 put_macro [lindex $tables 2] $east_column_x $upper_y R0
 put_macro [lindex $tables 3] $east_column_x $lower_y R0
 
-# Put each NTT lane between its row buffers, the east pair flush with the core edge
+# Put each NTT lane between its row buffers, pin edges facing the lane. The lanes sit side
+# by side, each lane_width wide, centred in the NTT region under the twiddle memory, so that
+# both buffers of a pair lie within reach of the lane's logic.
 set ntt_x [expr {$east_column_x + $ram_width + $lift_width}]
-set pair_width [expr {($core_width - $ntt_x) / double($lanes)}]
+set ntt_centre [expr {($ntt_x + $core_width) / 2.0}]
+set lanes_west [expr {$ntt_centre - $lanes * $lane_width / 2.0}]
+if { $lanes_west < $ntt_x || $lanes_west + $lanes * $lane_width > $core_width - $macro_edge_clearance } {
+  error "floorplan: $lanes lanes of $lane_width um do not fit between $ntt_x um and the east edge"
+}
 set buffer_y [expr {$core_height - $ram_height - $twiddle_gap - $regfile_height}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set west_x [expr {$ntt_x + $lane * $pair_width + $lane * $macro_gap / 2.0}]
-  set east_x [expr {$ntt_x + ($lane + 1) * $pair_width - $regfile_width - $macro_gap / 2.0}]
-  if { $lane == $lanes - 1 } {
-    set east_x [expr {$core_width - $regfile_width}]
-  }
+  set west_x [expr {$lanes_west + $lane * $lane_width}]
+  set east_x [expr {$west_x + $lane_width - $regfile_width}]
   put_macro [lindex $buffers $lane 0] $west_x $buffer_y MY
   put_macro [lindex $buffers $lane 1] $east_x $buffer_y R0
 }
@@ -262,6 +265,7 @@ proc place_pin_row { names side layers start stop } {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
     lappend placed $name $layer $slot
+    lappend ::pin_order [list $side $name $layer $slot]
     incr index
   }
   return $placed
@@ -313,6 +317,7 @@ proc port_names { patterns } {
 }
 
 # Place the pass-through on both edges at equal heights and the random stream above it
+set pin_order {}
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -325,6 +330,7 @@ foreach {name layer y} $band_slots {
   set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
   place_pin -pin_name $out -layer $layer -location [list $die_right $y] \
     -pin_size [list $pin_length $width] -force_to_die_boundary -placed_status
+  lappend pin_order [list east $out $layer $y]
 }
 place_pin_row [port_names {rnd_data* rnd_first rnd_valid rnd_ready}] west $pin_layers_horizontal \
   [expr {$core_bottom + $band_height + 1.0}] [expr {$core_bottom + $core_height}]
@@ -340,6 +346,18 @@ place_pin_row [port_names {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvali
 # Place the register port, clocks, resets and scan on the south edge
 place_pin_row [port_names {clk rst_n cfg_clk cfg_rst_n cfg_* scan_*}] south $pin_layers_vertical \
   [expr {$core_left + 0.35 * $core_width}] [expr {$core_left + 0.75 * $core_width}]
+
+# Write the pins in the order that they were placed, for the hand-off pin list
+set stream [open $build_dir/3_pin_order.csv w]
+puts $stream "order,pin,edge,layer,position_um"
+set order 0
+foreach entry $pin_order {
+  lassign $entry side name layer position
+  puts $stream [format "%d,%s,%s,%s,%.3f" $order $name $side $layer $position]
+  incr order
+}
+close $stream
+puts "Placed [llength $pin_order] signal pins"
 
 # Place one stage's registers in the band rows within reach of one edge, each
 # near the height of its pin, and fix them there for the placer

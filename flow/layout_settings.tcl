@@ -27,6 +27,7 @@ set hold_buffer_density 0.5
 set sampler_channel_range {20.0 32.0}
 set lift_width 10.0
 set twiddle_gap 6.0
+set lane_width 60.0
 
 # Routing layers
 set signal_min_layer M2
@@ -41,6 +42,14 @@ set supply_straps {
   M7 0.544 0.096 10.8 1.0
   M8 1.6 0.4 8.0 1.0
   M9 1.6 0.4 8.0 1.0
+}
+
+# Memory straps over each memory: layer width spacing pitch offset, sized in the
+# specification from the largest memory's current
+set memory_straps {
+  M5 0.12 0.072 1.08 0.3
+  M6 0.288 0.096 2.16 0.513
+  M7 0.544 0.096 4.32 1.0
 }
 set supply_voltage 0.7
 

@@ -30,10 +30,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the memories' M4 supply pins from the M5 straps above them
+# Feed each memory over its whole area. Its M4 supply pins are crossed by dense M5
+# straps, which M6 and M7 straps over the memory tie to the mesh, so that no memory
+# draws its current through the one or two core straps that would cross it.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
+foreach {layer width spacing pitch offset} $memory_straps {
+  add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 
