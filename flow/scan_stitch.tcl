@@ -2,17 +2,19 @@
 
 set scan_reset_ports {rst_n cfg_rst_n}
 
-# Return the port that drives a clock pin, through buffers, inverters and clock gates
+# Return the port that drives a clock pin, through buffers, inverters and clock gates,
+# together with the nearest clock gate on the way
 proc scan_clock_source { iterm } {
   set inversions 0
+  set gate ""
   while { 1 } {
     set net [$iterm getNet]
     if { $net eq "NULL" } {
-      return [list "" 0]
+      return [list "" 0 $gate]
     }
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
-        return [list [$bterm getName] [expr {$inversions % 2}]]
+        return [list [$bterm getName] [expr {$inversions % 2}] $gate]
       }
     }
     set driver ""
@@ -22,10 +24,13 @@ proc scan_clock_source { iterm } {
       }
     }
     if { $driver eq "" } {
-      return [list "" 0]
+      return [list "" 0 $gate]
     }
     set master [[$driver getMaster] getName]
     if { [string match ICG* $master] } {
+      if { $gate eq "" } {
+        set gate [$driver getName]
+      }
       set iterm [$driver findITerm CLK]
     } elseif { [regexp {^(BUF|HB|CKINV|INV)} $master -> kind] } {
       set iterm [$driver findITerm A]
@@ -44,48 +49,63 @@ proc scan_centre { box } {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Order units of {flops x y} up the west half of their area in bands and down the
+# Order items of {payload x y} up the west half of their area in bands and down the
 # east half, so that both ends of the chain lie at the south edge
-proc scan_order_units { units } {
-  set by_x [lsort -real -index 1 $units]
+proc scan_serpentine { items } {
+  set by_x [lsort -real -index 1 $items]
   set half [expr {[llength $by_x] / 2}]
   set ordered {}
   foreach side {up down} part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
     if { [llength $part] == 0 } {
       continue
     }
-    set xs [lmap unit $part { lindex $unit 1 }]
-    set ys [lmap unit $part { lindex $unit 2 }]
+    set xs [lmap item $part { lindex $item 1 }]
+    set ys [lmap item $part { lindex $item 2 }]
     set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
     set bottom [tcl::mathfunc::min {*}$ys]
     set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $bottom)}]
     set band [expr {sqrt(3.0 * $width * $height / [llength $part])}]
     set bands [dict create]
-    foreach unit $part {
-      dict lappend bands [expr {int(([lindex $unit 2] - $bottom) / $band)}] $unit
+    foreach item $part {
+      dict lappend bands [expr {int(([lindex $item 2] - $bottom) / $band)}] $item
     }
     set indices [lsort -integer [dict keys $bands]]
     if { $side eq "down" } {
       set indices [lreverse $indices]
     }
+    set run {}
     set forward 1
     foreach index $indices {
       set row [lsort -real -index 1 [dict get $bands $index]]
-      lappend ordered {*}[expr {$forward ? $row : [lreverse $row]}]
+      lappend run {*}[expr {$forward ? $row : [lreverse $row]}]
       set forward [expr {!$forward}]
     }
+
+    # Begin the west half and end the east half on the item furthest south, which
+    # the bottom band alone does not ensure for items as large as a cluster
+    set lowest 0
+    for {set index 1} {$index < [llength $run]} {incr index} {
+      if { [lindex $run $index 2] < [lindex $run $lowest 2] } {
+        set lowest $index
+      }
+    }
+    set item [lindex $run $lowest]
+    set run [lreplace $run $lowest $lowest]
+    lappend ordered {*}[expr {$side eq "up" ? [linsert $run 0 $item] : [linsert $run end $item]}]
   }
   return $ordered
 }
 
-# Find the scan flops and group them by clock port
+# Find the scan flops and group them by clock port and by clock gate. Flops
+# without a gate are grouped under their port.
 set scan_groups [dict create]
 set scan_domain_of [dict create]
+set scan_gate_of [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  lassign [scan_clock_source [$inst findITerm CLK]] port inverted
+  lassign [scan_clock_source [$inst findITerm CLK]] port inverted gate
   if { $port eq "" || ![dict exists $scan_chain_plan $port] } {
     error "scan_stitch: [$inst getName] is clocked from '$port', which has no chain"
   }
@@ -94,12 +114,14 @@ foreach inst [$block getInsts] {
   }
   dict lappend scan_groups $port $inst
   dict set scan_domain_of $inst $port
+  dict set scan_gate_of $inst [expr {$gate eq "" ? "port $port" : "gate $gate"}]
   if { [[$inst findITerm SI] getNet] ne "NULL" } {
     error "scan_stitch: [$inst getName] already has SI connected"
   }
 }
 dict for {port flops} $scan_groups {
-  puts "scan_stitch: [llength $flops] flops on $port"
+  set gates [lsort -unique [lmap inst $flops { dict get $scan_gate_of $inst }]]
+  puts "scan_stitch: [llength $flops] flops on $port under [llength $gates] clock gates or the bare port"
 }
 
 # Mark the flops that capture from another clock domain or from a reset port. Such a first
@@ -172,7 +194,7 @@ foreach inst [dict keys $scan_first_stages] {
 puts "scan_stitch: [dict size $scan_first_stages] first stages kept off chain ends,\
   [dict size $scan_followers] followed by their second stage"
 
-# Build the units that the ordering moves as one
+# Build the units that the ordering moves as one, each under the clock gate of its first flop
 proc scan_units { flops } {
   set units {}
   foreach inst $flops {
@@ -184,15 +206,160 @@ proc scan_units { flops } {
       lappend members [dict get $::scan_followers [lindex $members end]]
     }
     lassign [scan_centre [$inst getBBox]] x y
-    lappend units [list $members $x $y]
+    lappend units [list $members $x $y [dict get $::scan_gate_of $inst]]
   }
   return $units
 }
 
-# Cut units into stripes of the given flop counts, swapping a single flop forward
-# wherever a pair would cross a boundary
-proc scan_stripes { units sizes } {
-  set pending [lsort -real -index 1 $units]
+# Split units into clusters under one clock gate, linking units within reach of each other
+proc scan_clusters { units reach } {
+  set by_gate [dict create]
+  foreach unit $units {
+    dict lappend by_gate [lindex $unit 3] $unit
+  }
+  set clusters {}
+  dict for {gate pending} $by_gate {
+    while { [llength $pending] } {
+      set cluster [lrange $pending 0 0]
+      set pending [lrange $pending 1 end]
+      for {set index 0} {$index < [llength $cluster] && [llength $pending]} {incr index} {
+        lassign [lindex $cluster $index] -> x y
+        set remaining {}
+        foreach unit $pending {
+          if { abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y) <= $reach } {
+            lappend cluster $unit
+          } else {
+            lappend remaining $unit
+          }
+        }
+        set pending $remaining
+      }
+      lappend clusters $cluster
+    }
+  }
+  return $clusters
+}
+
+# Return a cluster as {units x y}, with the mean x of its units and its south edge
+proc scan_cluster_item { cluster } {
+  set x [expr {[tcl::mathop::+ {*}[lmap unit $cluster { lindex $unit 1 }]] / [llength $cluster]}]
+  set y [tcl::mathfunc::min {*}[lmap unit $cluster { lindex $unit 2 }]]
+  list $cluster $x $y
+}
+
+# Order the units of a cluster from a start point to a finish point: nearest neighbour
+# first, then 2-opt and moves of runs of up to three units until nothing improves
+proc scan_path { units start finish } {
+  lassign $start x(0) y(0)
+  set index 0
+  set left {}
+  foreach unit $units {
+    incr index
+    set x($index) [lindex $unit 1]
+    set y($index) [lindex $unit 2]
+    lappend left $index
+  }
+  set final [expr {$index + 1}]
+  lassign $finish x($final) y($final)
+
+  # Walk to the nearest unit left
+  set order {0}
+  set here 0
+  while { [llength $left] } {
+    set best 0
+    set best_gap Inf
+    set position 0
+    foreach point $left {
+      set gap [expr {abs($x($point) - $x($here)) + abs($y($point) - $y($here))}]
+      if { $gap < $best_gap } {
+        set best $position
+        set best_gap $gap
+      }
+      incr position
+    }
+    set here [lindex $left $best]
+    lappend order $here
+    set left [lreplace $left $best $best]
+  }
+  lappend order $final
+
+  # Improve with the ends held in place
+  set size [llength $order]
+  set improved 1
+  set rounds 0
+  while { $improved && [incr rounds] <= 20 } {
+    set improved 0
+
+    # Reverse a section where that shortens the path
+    for {set i 0} {$i < $size - 3} {incr i} {
+      set a [lindex $order $i]
+      set b [lindex $order $i+1]
+      for {set j [expr {$i + 2}]} {$j < $size - 1} {incr j} {
+        set c [lindex $order $j]
+        set d [lindex $order $j+1]
+        if { abs($x($a) - $x($c)) + abs($y($a) - $y($c)) + abs($x($b) - $x($d)) + abs($y($b) - $y($d)) \
+               < abs($x($a) - $x($b)) + abs($y($a) - $y($b)) + abs($x($c) - $x($d)) + abs($y($c) - $y($d)) \
+               - 1e-6 } {
+          set order [lreplace $order $i+1 $j {*}[lreverse [lrange $order $i+1 $j]]]
+          set b [lindex $order $i+1]
+          set improved 1
+        }
+      }
+    }
+
+    # Move a run of one to three units to the edge where it adds the least
+    foreach length {1 2 3} {
+      for {set i 1} {$i + $length < $size} {incr i} {
+        set stop [expr {$i + $length - 1}]
+        set before [lindex $order $i-1]
+        set head [lindex $order $i]
+        set tail [lindex $order $stop]
+        set after [lindex $order $stop+1]
+        set saving [expr {abs($x($before) - $x($head)) + abs($y($before) - $y($head)) \
+                            + abs($x($tail) - $x($after)) + abs($y($tail) - $y($after)) \
+                            - abs($x($before) - $x($after)) - abs($y($before) - $y($after)) - 1e-6}]
+        set best ""
+        set best_cost $saving
+        for {set k 0} {$k < $size - 1} {incr k} {
+          if { $k >= $i - 1 && $k < $i + $length } {
+            continue
+          }
+          set p [lindex $order $k]
+          set q [lindex $order $k+1]
+          set edge [expr {abs($x($p) - $x($q)) + abs($y($p) - $y($q))}]
+          set forward [expr {abs($x($p) - $x($head)) + abs($y($p) - $y($head)) \
+                               + abs($x($tail) - $x($q)) + abs($y($tail) - $y($q)) - $edge}]
+          set backward [expr {abs($x($p) - $x($tail)) + abs($y($p) - $y($tail)) \
+                                + abs($x($head) - $x($q)) + abs($y($head) - $y($q)) - $edge}]
+          if { $forward < $best_cost } {
+            set best [list $k 0]
+            set best_cost $forward
+          }
+          if { $backward < $best_cost } {
+            set best [list $k 1]
+            set best_cost $backward
+          }
+        }
+        if { $best ne "" } {
+          lassign $best k reverse
+          set run [lrange $order $i $stop]
+          if { $reverse } {
+            set run [lreverse $run]
+          }
+          set order [lreplace $order $i $stop]
+          set at [expr {$k < $i ? $k + 1 : $k - $length + 1}]
+          set order [linsert $order $at {*}$run]
+          set improved 1
+        }
+      }
+    }
+  }
+  return [lmap point [lrange $order 1 end-1] { lindex $units $point-1 }]
+}
+
+# Cut units, in the given order, into stripes of the given flop counts, swapping a
+# single flop forward wherever a pair would cross a boundary
+proc scan_stripes { pending sizes } {
   set position 0
   set stripes {}
   foreach size $sizes {
@@ -221,8 +388,14 @@ proc scan_stripes { units sizes } {
   return $stripes
 }
 
-# Order each chain, starting and ending it on flops that are no first stage
+# Order each chain so that neighbours share a clock gate. A gate's flops are split into
+# clusters where they lie more than 8 um apart, since a chain that runs back across
+# another gate's area costs more wire than one more crossing. Each clock's clusters are
+# cut into stripes from west to east, a stripe's clusters follow the serpentine, and
+# the chain runs through one cluster after the other.
+set scan_reach 8.0
 set scan_chains {}
+set scan_cluster_count 0
 dict for {port count} $scan_chain_plan {
   set flops [dict get $scan_groups $port]
   set total [llength $flops]
@@ -230,8 +403,39 @@ dict for {port count} $scan_chain_plan {
   for {set index 0} {$index < $count} {incr index} {
     lappend sizes [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
   }
-  foreach stripe [scan_stripes [scan_units $flops] $sizes] {
-    set ordered [scan_order_units $stripe]
+
+  # Cut the clusters from west to east into chains of balanced length
+  set items {}
+  foreach cluster [scan_clusters [scan_units $flops] $scan_reach] {
+    lappend items [scan_cluster_item [lsort -real -index 1 $cluster]]
+  }
+  set pending {}
+  foreach item [lsort -real -index 1 $items] {
+    lappend pending {*}[lindex $item 0]
+  }
+  foreach stripe [scan_stripes $pending $sizes] {
+    set index [llength $scan_chains]
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    if { $input eq "NULL" || $output eq "NULL" } {
+      error "scan_stitch: no scan_in or scan_out port for chain $index"
+    }
+
+    # Run from the scan_in port through the clusters to the scan_out port
+    set items [scan_serpentine [lmap cluster [scan_clusters $stripe $scan_reach] {
+      scan_cluster_item $cluster
+    }]]
+    incr scan_cluster_count [llength $items]
+    set here [scan_centre [$input getBBox]]
+    set ordered {}
+    foreach item $items next [lrange $items 1 end] {
+      set target [expr {$next eq "" ? [scan_centre [$output getBBox]] : [lrange $next 1 2]}]
+      set path [scan_path [lindex $item 0] $here $target]
+      lappend ordered {*}$path
+      set here [lrange [lindex $path end] 1 2]
+    }
+
+    # Start and end the chain on flops that are no first stage
     set last [llength $ordered]
     while { [incr last -1] >= 0 && [dict exists $scan_first_stages [lindex $ordered $last 0 end]] } {}
     set first 0
@@ -258,6 +462,7 @@ dict for {port count} $scan_chain_plan {
     lappend scan_chains [list $port $chain]
   }
 }
+puts "scan_stitch: $scan_cluster_count clusters of flops under one clock gate"
 
 # Return the net on an output pin, created if the pin has none
 proc scan_output_net { inst pin } {
@@ -274,13 +479,11 @@ proc scan_output_net { inst pin } {
 set scan_index 0
 set scan_rows {}
 set scan_wire 0.0
+set scan_crossings 0
 foreach entry $scan_chains {
   lassign $entry port chain
   set input [$block findBTerm "scan_in\[$scan_index\]"]
   set output [$block findBTerm "scan_out\[$scan_index\]"]
-  if { $input eq "NULL" || $output eq "NULL" } {
-    error "scan_stitch: no scan_in or scan_out port for chain $scan_index"
-  }
   set net [$input getNet]
   if { $net eq "NULL" } {
     set net [odb::dbNet_create $block "scan_in\[$scan_index\]"]
@@ -288,12 +491,19 @@ foreach entry $scan_chains {
   }
   set previous [scan_centre [$input getBBox]]
   set length 0.0
+  set crossings 0
+  set previous_gate [dict get $scan_gate_of [lindex $chain 0]]
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set here [scan_centre [$inst getBBox]]
     set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) \
                         + abs([lindex $here 1] - [lindex $previous 1])}]
     set previous $here
+    set gate [dict get $scan_gate_of $inst]
+    if { $gate ne $previous_gate } {
+      incr crossings
+    }
+    set previous_gate $gate
     set net [scan_output_net $inst QN]
   }
 
@@ -338,9 +548,11 @@ foreach entry $scan_chains {
 
   lappend scan_rows [list $scan_index $port [llength $chain] [format %.1f $length] \
                        [string map {\\ ""} [[lindex $chain 0] getName]] \
-                       [string map {\\ ""} [[lindex $chain end] getName]]]
+                       [string map {\\ ""} [[lindex $chain end] getName]] $crossings]
   set scan_wire [expr {$scan_wire + $length}]
-  puts [format "scan_stitch: chain %d on %s, %d flops, %.1f um" $scan_index $port [llength $chain] $length]
+  incr scan_crossings $crossings
+  puts [format "scan_stitch: chain %d on %s, %d flops, %.1f um, %d hops between clock gates" \
+          $scan_index $port [llength $chain] $length $crossings]
   incr scan_index
 }
 if { [$block findBTerm "scan_in\[$scan_index\]"] ne "NULL" } {
@@ -350,11 +562,15 @@ if { [$block findBTerm "scan_in\[$scan_index\]"] ne "NULL" } {
 # Write the chain report
 file mkdir $report_dir
 set report [open $report_dir/scan_chains.rpt w]
-puts $report "# chain clock length wire_um first_flop last_flop"
+puts $report "# chain clock length wire_um first_flop last_flop cross_gate"
 foreach row $scan_rows {
   puts $report [join $row " "]
 }
 puts $report [format "total_wire_um %.1f" $scan_wire]
+puts $report "total_cross_gate $scan_crossings"
 puts $report "# Wire is the sum of Manhattan distances between cell centres, ports included"
+puts $report "# A cross-gate hop joins two flops whose clocks come from different clock gates,\
+  or from a gate and the bare port"
 close $report
-puts [format "scan_stitch: %d chains, %.1f um of chain wire" [llength $scan_rows] $scan_wire]
+puts [format "scan_stitch: %d chains, %.1f um of chain wire, %d hops between clock gates" \
+        [llength $scan_rows] $scan_wire $scan_crossings]
