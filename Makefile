@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -133,11 +133,16 @@ $(FINAL_GDS): $(BUILD_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/final.def --out $@
 
 # Hand-off views, each timing corner in a session of its own
-views: $(FINAL_DB)
+views: $(FINAL_DB) $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/views_fast.log flow/views.tcl
 	cp $(FINAL_GDS) $(VIEWS_DIR)/nfu.gds
+
+# Read the views back, each corner's model against the block's own port paths
+check-views: views
+	$(OPENROAD) -log $(BUILD_DIR)/check_views.log scripts/check_views.tcl
 
 # Checks on the placed design
 ir-estimate: $(PDN_DB)
@@ -176,7 +181,7 @@ power-ratios: $(FINAL_GDS)
 
 # Every result from a clean checkout, then sign-off and the project's own checks.
 # Run it as make -k signoff to see every miss in one pass.
-signoff: signoff-run ir-check check-final xsim power-ratios limb
+signoff: signoff-run ir-check check-final check-views xsim power-ratios limb
 
 signoff-run: bumps $(FINAL_GDS) views
 	signoff run signoff/nfu.toml -j $(NUM_THREADS) --out build/signoff/nfu
@@ -214,7 +219,12 @@ bench:
 early: $(PLACE_DB)
 	signoff run signoff/nfu.toml -j $(NUM_THREADS) --early $(PLACE_DB) --out build/signoff/early
 
-ci: model-test bench check-floorplan scan-sim early
+# The RTL sign-off needs no layout, so it runs beside the flow, two targets at a time
+CI_JOBS ?= 2
+CI_TARGETS := model-test bench check-floorplan scan-sim early
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=line --no-print-directory $(CI_TARGETS)
 
 clean:
 	rm -rf $(BUILD_DIR)
