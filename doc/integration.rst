@@ -1,11 +1,17 @@
 Integration
 ===========
 
-``nfu`` is delivered as an ASAP7 hard macro with its GDS, LEF, Liberty timing
-models at SS and FF, the final netlist, the parasitics, the SDC of each mode
-and its pin order. This document lists what you need to place and connect the
-macro in a cluster. ``make views`` builds them from the final layout into
-``build/nfu/views/``.
+``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
+eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
+the final netlist, the parasitics, the functional constraints and its pin
+list. The block is not signed off yet. Its measured figures and open items
+are listed at the end, under *Results* and *Open items*.
+
+Views
+-----
+
+``make views`` builds the views from the final layout into
+``build/nfu/views/``, and ``make check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -14,31 +20,59 @@ macro in a cluster. ``make views`` builds them from the final layout into
    * - File
      - Contents
    * - ``nfu.gds``
-     - Layout, with the memories as empty cells, since the kit draws no
-       layout for them
+     - Layout, with the kit's cell layouts merged under the routed design and
+       the layer numbers of the kit's KLayout technology. The memories are
+       empty cells, since the kit draws no layout for them.
    * - ``nfu.lef``
-     - Abstract with pins, obstructions and the ``VDD`` and ``VSS`` pins on M9
+     - Abstract with the signal pins, obstructions and the ``VDD`` and
+       ``VSS`` pins on M9
    * - ``nfu_slow.lib``, ``nfu_fast.lib``
-     - Timing models at SS and FF in ``func``, each written in a session with
-       that corner alone
+     - Timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       each written in a session of its own with that corner's cells and
+       parasitics alone
    * - ``nfu.v``
      - Final netlist without fill and tap cells
-   * - ``nfu.spef``
-     - Parasitics of the routed wires
+   * - ``nfu_slow.spef``, ``nfu_fast.spef``
+     - Parasitics of the routed wires, one file for each corner
    * - ``nfu_func.sdc``
-     - The functional constraints as the models were written from
+     - The functional constraints that the models were written from, without
+       the driving cell on the inputs
    * - ``nfu_pins.csv``
-     - Pin order, edge by edge, with layer and position
+     - Every signal pin with its direction, edge, layer and position, in the
+       order that the floorplan's pin script placed them
 
-The timing models are written without a driving cell on the inputs, so that
-the chip's own drivers are timed at the top and not counted twice.
+``make check-views`` reads the LEF in OpenROAD and checks every signal pin
+against the pin list (edge, place, layer and direction) and the ``VDD`` and
+``VSS`` pins for M9. It then loads each Liberty model in OpenSTA, in a small
+top that sets the specification's port budgets around the macro, and compares
+the slack of each port with the block's own timing on that corner's SPEF. The
+model's worst setup slack of the inputs and of the outputs may be at most 5 ps
+above the block's. The check reads the GDS no further than its header, and it
+reports hold without a limit.
+
+Keep in mind what the views rest on:
+
+- The kit has one extraction rule set, so both SPEF files hold the same
+  parasitics, and the corners differ only in the cell models.
+- The memories have typical-corner views only. The block is timed with a
+  10% derate on them, so every figure through a memory is an estimate.
+- ``write_timing_model`` drops every derate. The models' setup and hold arcs
+  therefore carry neither the 5% on-chip variation nor the memories' 10%,
+  and a top that applies its own derates reaches only the clock-to-output
+  arcs. The model's input setup slack reads up to about 16 ps better than
+  the block's own at SS (see *Open items*), so keep that much margin on the
+  macro's input paths at the top.
+- The timing models are written without a driving cell on the inputs, so
+  that your own drivers are timed at the top and not counted twice.
+- The models give the least and the greatest clock arrival at the macro's
+  registers, not their mean, which the port budgets count from.
 
 Placement and pins
 ------------------
 
-The macro is a 3:2 rectangle with its long side east-west. Place it so that
-its west edge faces the source of the HBM read-return bus and its north edge
-faces the scratchpad.
+The macro is a 3:2 rectangle of 179.82 x 119.88 um with its long side
+east-west. Place it so that its west edge faces the source of the HBM
+read-return bus and its north edge faces the scratchpad.
 
 .. list-table::
    :header-rows: 1
@@ -59,37 +93,234 @@ faces the scratchpad.
 
 The pins sit at two routing tracks on M4 and M6 on the east and west edges
 and on M5 and M7 on the north and south edges. Each pass-through bit leaves on
-the east edge at the height and layer where it enters on the west edge. The
-outline is 179.82 x 119.88 um. Route nothing on M8 and M9
-over the macro, since they carry its power mesh.
+the east edge at the height and layer where it enters on the west edge. Route
+nothing on M8 and M9 over the macro, since they carry its power mesh.
 
-Clocks and resets
------------------
+Clocks and port budgets
+-----------------------
 
-``clk`` runs at 1.125 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it.
-Both resets are synchronous to their own clock and active low. Hold
-``rst_n`` low for at least 32 ``clk`` cycles and ``cfg_rst_n`` for at least
-4 ``cfg_clk`` cycles. Port budgets count from the mean clock arrival at the
-macro's registers, which the Liberty models state as the clock insertion
-delay.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
 
-Power
------
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.125 GHz (888.889 ps)
+     - 100 MHz
+   * - ``cfg_clk``
+     - 200 MHz (5 ns), asynchronous to ``clk``
+     - 100 MHz
 
-The macro has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh. Its
-static IR drop was computed with the following feed model, which the chip team
-must confirm: each rail has one micro-bump per 50 x 50 um of the die, feeding
-the M9 straps under a 16 um pad. With 1.5 mW per memory and the workload's
-cell power, the macro's own drop is 0.99% on ``VDD`` and 0.92% on ``VSS``.
-With the power that the memories' Liberty views state it is 2.54% and 2.11%,
-so the memories' real power must be confirmed. In a hierarchy the drop of the chip grid adds to the macro's, so
-the chip's share must be budgeted against the same 2%.
+The macro was timed with 27 ps of setup and 8 ps of hold uncertainty, 5%
+on-chip variation, a BUFx4 driving every input and 5 fF on every output. The
+table gives the delay outside the macro that each port group was timed with,
+counted from the mean clock arrival at the macro's registers. An input may
+arrive that late after the clock edge, and an output leaves that much of the
+period to the receiver. Hold was checked with no delay outside. The reasons
+for each budget are in *Specification*, section *Timing budgets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Clock
+     - Delay outside in ``func``
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 490 ps
+   * - ``rnd_*``
+     - ``clk``
+     - 360 ps
+   * - ``pt_in_*``, ``pt_out_*``
+     - ``clk``
+     - 400 ps
+   * - ``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 400 ps
+   * - ``cfg_*`` except ``cfg_clk``
+     - ``cfg_clk``
+     - 2.5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 2.5 ns
+   * - ``scan_en``
+     -
+     - held at 0
+
+In ``shift`` every port has 3.0 ns outside on each side.
+
+Resets
+------
+
+Both resets are synchronous to their own clock and active low. They may be
+applied together in any order. What each one clears, and how a register
+access that meets a reset ends, is given in *Interface*, section *Resets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 32 cycles (35.6 ns)
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 cycles (20 ns)
 
 Test
 ----
 
-``scan_en`` high selects scan shift at up to 100 MHz on both clocks. The
-memories are disabled while ``scan_en`` is high. ``scan_in[7:0]`` and
-``scan_out[7:0]`` are the chains. Chains 0 to 6 are on ``clk`` with 1,406 or
-1,407 flops each, and chain 7 is on ``cfg_clk`` with 95 flops. Each flop
-inverts the shifted bit.
+Every flop is a scan flop. ``scan_en`` high selects scan shift at up to
+100 MHz on both clocks, and the memories are disabled while it is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Chains
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - Chains 0 to 6, compute side, 1,406 or 1,407 flops each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - Chain 7, configuration side
+   * - ``scan_en``
+     - both
+     - Shift enable, 0 in functional mode
+
+The chains never mix clocks. Each flop inverts the shifted bit, so a chain of
+odd length returns the inverse of what it was given. The length of each chain
+in the delivered layout is under *Results*.
+
+Power
+-----
+
+The macro has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh, and
+the LEF gives both pins on M9. Its static drop was computed with a bump model
+that you must confirm for the chip. In that model each rail has one
+micro-bump in every square of about 50 x 50 um of the die (4 x 2 squares, so
+8 bumps a rail), with the ``VDD`` and ``VSS`` bumps half a pitch apart, each
+feeding the M9 straps under a 16 um pad. ``make bumps`` writes these feed points from the
+grid. In a hierarchy the drop of the chip grid adds to the macro's, so your
+share must be budgeted against the same 2% per rail.
+
+Power was measured at TT with the activity of the bench's workload run, which
+keeps the block at its full row rate. The figures are under *Results*. The
+power of the memories comes from the kit's Liberty views and is an estimate.
+
+Memories
+--------
+
+With its one butterfly lane the block holds seven memories of 128 words of
+64 bits. Their roles are given in *Specification*, section *Memories*, and
+their timing and power rest on the kit's typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Macro
+     - Count
+     - Instances
+   * - fakeram7_128x64, single port
+     - 4
+     - ``u_sampler.g_lane[0..3].walk_lane.table_memory.u_macro``, sampler
+       tables
+   * - fakeram7_128x64, single port
+     - 1
+     - ``u_ntt_engine.u_twiddle.u_macro``, twiddle table
+   * - fakeregfile_128x64, one read and one write port
+     - 2
+     - ``u_ntt_engine.g_lane[0].u_lane.g_buffer[0..1].u_buffer.u_macro``, row
+       buffers
+
+Results
+-------
+
+The figures below, and those under *Open items*, are from run 8 (RTL 08bb358,
+flow f08ff4d), described in the run record *Run 8: full pass with the idle
+gates, and the recorded sign-off run*. Timing is on the extracted parasitics
+with the built clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Run 8
+   * - Worst setup slack, SS, both modes
+     - no negative slack
+     - +4.3 ps
+   * - Worst hold slack, SS, TT and FF, both modes
+     - no negative slack
+     - +5.6 ps (FF)
+   * - Standard-cell power at TT, full load
+     -
+     - 19.62 mW
+   * - Standard-cell power at TT, quarter rate
+     - 40% of full load
+     - 7.83 mW (39.9%)
+   * - Standard-cell power at TT, idle
+     - 15% of full load
+     - 2.92 mW (14.9%)
+   * - Total power at TT, full load, from sign-off
+     -
+     - 58.38 mW, which counts each memory twice, at its Liberty power and at
+       the planned 1.5 mW
+   * - Static drop with 1.5 mW per memory
+     - 2% per rail
+     - 0.99% ``VDD``, 0.92% ``VSS``
+   * - DRC, LVS and routing
+     - no violation
+     - passed, 0 router violations
+   * - Scan chain lengths
+     - 1,406 or 1,407 on ``clk``
+     - 1,407 flops in chains 0 and 1, 1,406 in chains 2 to 6 and 95 in
+       chain 7, and all eight shift in simulation
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Run 8
+     - What it means for you
+   * - Sign-off
+     - SIGNOFF FAIL, 27 checks passed, failed ``ir`` and ``record``
+     - The block is not signed off. The record check failed only because no
+       figures had been recorded yet. They were recorded from the same
+       database afterwards.
+   * - Memory power
+     - 3.2 mW for each fakeram7_128x64 and 6.2 mW for each
+       fakeregfile_128x64 from the kit's Liberty, 28.3 mW in all, against
+       1.5 mW each in the plan
+     - An estimate. The memories' real power must be confirmed.
+   * - Static drop with the memories' Liberty power
+     - 2.54% ``VDD``, 2.11% ``VSS``, limit 2% per rail
+     - Over the limit if the Liberty figures hold. Within it with 1.5 mW per
+       memory (see *Results*).
+   * - Bump model
+     - 8 bumps a rail as described under *Power*
+     - An assumption. Confirm it for the chip's bump array.
+   * - Memory timing
+     - typical-only views with a 10% derate
+     - An estimate. Recheck the paths through the memories once views at SS
+       and FF are available.
+   * - Memory layout
+     - empty cells in ``nfu.gds``
+     - Your DRC and LVS must take the memories as cells without layout.
+   * - View read-back
+     - ``make check-views`` was not run on the views of run 8
+     - The port slacks of the models are not yet compared with the block's.
