@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -144,6 +144,10 @@ views: $(FINAL_DB) $(FINAL_GDS)
 check-views: views
 	$(OPENROAD) -log $(BUILD_DIR)/check_views.log scripts/check_views.tcl
 
+# Clock arrival spread by gated branch, scan hops across branches and the hold buffer count
+clock-spread: $(CTS_DB)
+	CHECK_DB=$(CTS_DB) $(OPENROAD) -log $(BUILD_DIR)/clock_spread.log scripts/clock_spread.tcl
+
 # Checks on the placed design
 ir-estimate: $(PDN_DB)
 	$(OPENROAD) -log $(BUILD_DIR)/4_ir_estimate.log flow/ir_estimate.tcl
@@ -171,7 +175,8 @@ check-final: $(FINAL_DB)
 bumps: $(PDN_DB)
 	$(OPENROAD) -log $(BUILD_DIR)/bump_sources.log flow/bump_sources.tcl
 
-# Static drop with the planned 1.5 mW per memory and the workload's cell power from sign-off
+# Static drop with the planned 1.5 mW per memory and the workload's cell power from sign-off.
+# Sign-off's own drop check judges the limit, on the memories' larger Liberty power.
 ir-check: $(FINAL_DB)
 	$(OPENROAD) -log $(BUILD_DIR)/ir_check.log scripts/ir_check.tcl
 
@@ -181,7 +186,7 @@ power-ratios: $(FINAL_GDS)
 
 # Every result from a clean checkout, then sign-off and the project's own checks.
 # Run it as make -k signoff to see every miss in one pass.
-signoff: signoff-run ir-check check-final check-views xsim power-ratios limb
+signoff: signoff-run check-final check-views xsim power-ratios limb
 
 signoff-run: bumps $(FINAL_GDS) views
 	signoff run signoff/nfu.toml -j $(NUM_THREADS) --out build/signoff/nfu

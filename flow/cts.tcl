@@ -49,11 +49,16 @@ puts "Disconnected the clock pins of [dict size $memory_clock_pins] memories"
 
 # Build the trees
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
-# Strong buffers only: with M5 wires they keep insertion near 300 ps on a block this size
+set clock_buffers [lmap size {4 6f 8 12} { string cat BUFx$size _ASAP7_75t_ $primary_vt }]
+# A strong root, and with M5 wires insertion near 300 ps on a block this size.
+# Leaf buffers are chosen at 30% of their capacitance limit rather than the default 1%,
+# which takes BUFx4 for most leaves. The tree above the clock gates runs in idle, and as
+# BUFx12 alone it drew about 1.8 mW of the block's 2.9 mW there.
 # Leaves of at most 20 sinks within 30 um, so that each leaf net stays short and its clock pin slew low
 # No non-default rule, since repair after the tree can stop on it with ODB-0445
 # No dummy loads, since the builder finds no layout for its inverter (CTS-0118)
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer \
+  -sink_buffer_max_cap_derate 0.3 \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
@@ -162,7 +167,12 @@ set cells_setup [llength [$block getInsts]]
 
 # Repair hold with both corners loaded.
 # Leave 10 ps over the fast corner, for the extracted wires and the flat timing at the top.
+# Most misses left after the chain order are input ports, whose minimum delay is 0 ps from
+# the mean clock arrival, and memory inputs, with 50 ps of hold in the kit's view. The kit's
+# delay cells give such paths 20 to 40 ps in one cell, so hold repair may use them.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells $hold_delay_cells]
 estimate_parasitics -placement
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a buffer ahead of each endpoint.

@@ -104,7 +104,9 @@ proc stronger_master {master} {
 }
 
 # Repair hold with buffers, keeping a few picoseconds over the extracted figures
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 4 -setup_margin 2
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Repair setup by threshold swaps alone. An SLVT twin has the footprint and pins of its
 # LVT cell, so the swap needs no new wires, and the resizer's own setup repair cannot

@@ -23,6 +23,7 @@ set macro_edge_clearance 15.0
 set macro_gap 2.0
 set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_$primary_vt
+set hold_delay_cells HB*xp67_ASAP7_75t_$primary_vt
 set hold_buffer_density 0.5
 set sampler_channel_range {20.0 32.0}
 set lift_width 10.0
