@@ -66,6 +66,42 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Move each clock leaf buffer that legalization left far from its registers back among
+# them. Some branch points of the gated trees fell on memories and their halos, and the
+# legalizer put their buffers up to 50 um away, which took the clock pin slew at TT over
+# 60 ps. The legalization below places the moved buffers, and their nets are routed again.
+set clock_buffer_reach 15.0
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] || [$inst getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      set sinks {}
+      break
+    }
+    lappend sinks [lrange [$iterm getAvgXY] 1 2]
+  }
+  if { ![llength $sinks] } {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+  lassign [[$inst getFirstOutput] getAvgXY] found driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if { $distance > $clock_buffer_reach } {
+    $inst setLocation $x $y
+    dict set moved [$inst getName] $distance
+    puts [format "Clock buffer %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $sinks]]
+  }
+}
+
 # Find instances by the names that timing reports print, without escapes
 set instances [dict create]
 foreach inst [$block getInsts] {
@@ -177,7 +213,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-       && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+       && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+       && ![dict exists $moved $name] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -233,7 +270,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
