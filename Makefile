@@ -188,8 +188,10 @@ power-ratios: $(FINAL_GDS)
 # Run it as make -k signoff to see every miss in one pass.
 signoff: signoff-run check-final check-views xsim power-ratios limb
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 signoff-run: bumps $(FINAL_GDS) views
-	signoff run signoff/nfu.toml -j $(NUM_THREADS) --out build/signoff/nfu
+	signoff run signoff/nfu.toml -j $(NUM_THREADS) --out build/signoff/nfu $(SIGNOFF_ARGS)
 
 # Reset X simulation, on the RTL where Icarus reads it and otherwise on the netlist
 xsim: $(SYNTH_DB)

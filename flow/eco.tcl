@@ -139,6 +139,37 @@ proc stronger_master {master} {
   return $best
 }
 
+# Bring each port register back within 5% of the period of the mean clock arrival at SS,
+# which the port budgets count from. A register clocked that much earlier gets a buffer
+# ahead of its clock pin, before hold repair sees its paths. This session read the pass-
+# through's out_valid register 15 ps later than sign-off's own timing at SS did, so the
+# margin is 15 ps.
+set clk_period [get_property [get_clocks clk] period]
+set skew_limit [expr {0.05 * $clk_period - 15.0}]
+set mean_arrival [mean_clock_arrival clk slow]
+set clk_inputs [get_ports {pt_in_* rnd_data* rnd_first rnd_valid s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready rst_n}]
+set clk_outputs [get_ports {pt_out_* rnd_ready s_axis_tready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+set port_registers [concat \
+  [get_fanout -from $clk_inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to $clk_outputs -flat -startpoints_only -only_cells]]
+set delayed 0
+foreach cell [lsort -unique $port_registers] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { $clock_pin eq "" || [string match ICG* [get_property $cell ref_name]]
+       || [get_property $clock_pin arrival_max_rise] eq "" } {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if { $mean_arrival - $arrival > $skew_limit } {
+    insert_buffer -buffer_cell $hold_buffer_master -load_pins $clock_pin \
+      -buffer_name clock_skew_$delayed -net_name clock_skew_net_$delayed
+    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+    puts [format "Port register %s clocked %.1f ps before the mean of %.1f ps, delayed" \
+      [get_full_name $cell] [expr {$mean_arrival - $arrival}] $mean_arrival]
+    incr delayed
+  }
+}
+
 # Repair hold with buffers, keeping a few picoseconds over the extracted figures
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 4 -setup_margin 2
@@ -181,30 +212,39 @@ for {set round 0} {$round < 6} {incr round} {
 # Repair slew by a stronger driver on each net whose pins exceed the limit at any corner.
 # The resizer's own repair would buffer, which it cannot do on a routed database (RSZ-0074),
 # and this comes after the hold repair, which stops on the swapped drivers' nets (EST-0104).
+# Up to three rounds, since one step from BUFx10 to BUFx12 left a net of 98 loads 10 ps
+# over the limit at FF.
 set upsized 0
-foreach scene {slow fast} {
-  tee -variable slew_log -quiet [list report_check_types -max_slew -violators -scenes $scene]
-  set drivers {}
-  foreach line [split $slew_log "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
-      set inst [instance_of_pin $pin]
-      if { $inst eq "NULL" } {
-        continue
+for {set round 0} {$round < 3} {incr round} {
+  set upsized_now 0
+  foreach scene {slow fast} {
+    tee -variable slew_log -quiet [list report_check_types -max_slew -violators -scenes $scene]
+    set drivers {}
+    foreach line [split $slew_log "\n"] {
+      if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+        set inst [instance_of_pin $pin]
+        if { $inst eq "NULL" } {
+          continue
+        }
+        set load [$inst findITerm [lindex [split $pin /] end]]
+        set driver [[$load getNet] getFirstOutput]
+        if { $driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0 } {
+          lappend drivers [$driver getInst]
+        }
       }
-      set load [$inst findITerm [lindex [split $pin /] end]]
-      set driver [[$load getNet] getFirstOutput]
-      if { $driver ne "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0 } {
-        lappend drivers [$driver getInst]
+    }
+    foreach inst $drivers {
+      set stronger [stronger_master [$inst getMaster]]
+      if { $stronger ne "NULL" } {
+        puts "Slew: [$inst getName] [[$inst getMaster] getName] to [$stronger getName]"
+        $inst swapMaster $stronger
+        incr upsized
+        incr upsized_now
       }
     }
   }
-  foreach inst $drivers {
-    set stronger [stronger_master [$inst getMaster]]
-    if { $stronger ne "NULL" } {
-      puts "Slew: [$inst getName] [[$inst getMaster] getName] to [$stronger getName]"
-      $inst swapMaster $stronger
-      incr upsized
-    }
+  if { $upsized_now == 0 } {
+    break
   }
 }
 
@@ -270,7 +310,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
