@@ -101,3 +101,13 @@ memories.
      - 0 router, deck passed
      - 59,995 synthesized
      - 9,727 (sign-off)
+   * - :doc:`r09_closure`
+     - 08bb358 RTL, 8d8026a flow
+     - GDS from an empty folder, whole sign-off run, recorded
+     - +5.2 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,995 synthesized, 63,042 placed
+     - 9,295 (sign-off)
