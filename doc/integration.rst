@@ -245,9 +245,9 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are from run 8 (RTL 08bb358,
-flow f08ff4d), described in the run record *Run 8: full pass with the idle
-gates, and the recorded sign-off run*. Timing is on the extracted parasitics
+The figures below, and those under *Open items*, are from run 9, the build of
+commit 8d8026a from an empty folder, described in the run record *Run 9:
+closure from an empty build folder*. Timing is on the extracted parasitics
 with the built clock tree.
 
 .. list-table::
@@ -256,29 +256,34 @@ with the built clock tree.
 
    * - Figure
      - Limit
-     - Run 8
+     - Run 9
    * - Worst setup slack, SS, both modes
      - no negative slack
-     - +4.3 ps
+     - +5.2 ps
    * - Worst hold slack, SS, TT and FF, both modes
      - no negative slack
-     - +5.6 ps (FF)
+     - +3.9 ps (FF)
+   * - Port register skew from the mean arrival at SS
+     - 44.4 ps
+     - 40.6 ps
+   * - Clock pin slew at TT
+     - 60 ps
+     - 49.6 ps
    * - Standard-cell power at TT, full load
      -
-     - 19.62 mW
+     - 18.83 mW
    * - Standard-cell power at TT, quarter rate
      - 40% of full load
-     - 7.83 mW (39.9%)
+     - 7.35 mW (39.1%)
    * - Standard-cell power at TT, idle
      - 15% of full load
-     - 2.92 mW (14.9%)
+     - 2.54 mW (13.5%)
    * - Total power at TT, full load, from sign-off
      -
-     - 58.38 mW, which counts each memory twice, at its Liberty power and at
-       the planned 1.5 mW
-   * - Static drop with 1.5 mW per memory
+     - 47.05 mW, of which the memories' Liberty views give 28.22 mW
+   * - Static drop with the memories' Liberty power
      - 2% per rail
-     - 0.99% ``VDD``, 0.92% ``VSS``
+     - 1.80% ``VDD``, 1.32% ``VSS``
    * - DRC, LVS and routing
      - no violation
      - passed, 0 router violations
@@ -295,32 +300,32 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 8
+     - Run 9
      - What it means for you
    * - Sign-off
-     - SIGNOFF FAIL, 27 checks passed, failed ``ir`` and ``record``
-     - The block is not signed off. The record check failed only because no
-       figures had been recorded yet. They were recorded from the same
-       database afterwards.
+     - SIGNOFF OPEN, 26 checks passed, ``electrical`` open
+     - The block is not signed off.
+   * - Slew at FF
+     - 322.4 ps on 14 loads of one net of 98 loads, limit 320 ps
+     - Inside the macro. It does not reach a port.
+   * - Timing models against the block
+     - model input setup slack 15.6 ps (SS) and 11.7 ps (FF) better than
+       the block's, limit 5 ps
+     - ``write_timing_model`` drops every derate. Keep that margin on the
+       macro's input paths at the top.
    * - Memory power
      - 3.2 mW for each fakeram7_128x64 and 6.2 mW for each
-       fakeregfile_128x64 from the kit's Liberty, 28.3 mW in all, against
+       fakeregfile_128x64 from the kit's Liberty, 28.2 mW in all, against
        1.5 mW each in the plan
-     - An estimate. The memories' real power must be confirmed.
-   * - Static drop with the memories' Liberty power
-     - 2.54% ``VDD``, 2.11% ``VSS``, limit 2% per rail
-     - Over the limit if the Liberty figures hold. Within it with 1.5 mW per
-       memory (see *Results*).
+     - An estimate. The memories' real power must be confirmed. The grid
+       meets 2% on the larger Liberty figures.
    * - Bump model
      - 8 bumps a rail as described under *Power*
      - An assumption. Confirm it for the chip's bump array.
    * - Memory timing
-     - typical-only views with a 10% derate
+     - typical-only views, timed with a 10% derate
      - An estimate. Recheck the paths through the memories once views at SS
        and FF are available.
    * - Memory layout
      - empty cells in ``nfu.gds``
      - Your DRC and LVS must take the memories as cells without layout.
-   * - View read-back
-     - ``make check-views`` was not run on the views of run 8
-     - The port slacks of the models are not yet compared with the block's.

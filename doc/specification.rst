@@ -461,7 +461,7 @@ the logic that it serves.
 With one lane the pair is placed by the lane's data flow. Both row buffers
 are read and written by the same lane logic, and the drained rows go north to
 the output adder, so the pair is centred in the NTT region under the twiddle
-memory, 60 um apart edge to edge. An earlier floorplan spread the pair across
+memory, the pair spanning the lane pitch of 60 um. An earlier floorplan spread the pair across
 the whole region, one buffer flush with the east edge. Placement then put the
 lane's logic around x = 150 um, near the east buffer and the output, and left
 the west buffer 73 um from the logic that its pins serve. Memories sit flush with the core edge or at least

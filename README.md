@@ -11,48 +11,47 @@ eight of them.
 ![Routed layout](runs/layout.png)
 
 The block has been built at full size from RTL to GDS on its designed
-floorplan, and the whole sign-off run has been made on the result (run 8,
-runs/r08_signoff.rst). It is **not signed off**: the run ends in SIGNOFF FAIL
-with 27 checks passed. Setup and hold are met at every corner in both modes.
-The static drop check fails on the memories' Liberty power, which the
-specification's limit does not assume, and is listed as a fault of the
-command (`tool:`) with the project's own check standing in. The record check
-failed only because no figures had been recorded yet; they were then recorded
-from the same database in `runs/signoff.csv`. The open items are in the
-table below and in `signoff/pending`.
+floorplan, from an empty build folder at commit 8d8026a, and the whole
+sign-off run has been made on the result (run 9, runs/r09_closure.rst). It is
+**not signed off**: the run ends in SIGNOFF OPEN with 26 checks passed
+and one open, the slew of one net of 98 loads at FF, 2.4 ps over the limit
+on 14 of its loads. Setup and hold are met at every corner in both modes, and the static drop now passes on the memories' Liberty power. The
+open items are in the table below and in `signoff/pending`.
 
 The RTL is frozen at commit 08bb358. An RTL change after it needs a reason
 from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 8 (RTL 08bb358, flow f08ff4d) unless the row says
-otherwise.
+Figures are from run 9, the build of commit 8d8026a from an empty folder by
+`make -k signoff`, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Row pass, cycles times lanes | at most 1,024 | 1,024 (one lane, a row every 1,024 cycles) | sign-off bench `test=workload` |
 | Limb time, both passes | stated in the specification | 525,481 cycles (524,288 + 1,193): pass 1 262,915, pass 2 262,562 | `make limb` |
 | Butterfly lanes | 1 or 2, whichever is nearer 50,000 cells | 1 | runs/r01_lane_count.rst, 0f835e2 |
-| Cells | planned 50,000, at most 1.5 times | 59,995 synthesized (sign-off `size`), 62,634 placed with taps | sign-off, `make place` |
+| Cells | planned 50,000, at most twice | 59,995 synthesized, 63,042 placed with taps and repairs | sign-off `size` and figures |
+| Die area | at most 21,600 um2 | 21,557 um2 (179.82 x 119.88 um) | sign-off `goals` |
 | Bench, bit-exact against the model | every run passes | 7 of 7 on the RTL, 14 of 14 on the two netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| Setup at SS, both modes | no negative slack | +4.3 ps worst | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | no negative slack | +5.6 ps worst | sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | passed | sign-off `electrical` |
-| Clocks and port skew | within 5% of the period | passed | sign-off `clocks` |
+| Setup at SS, both modes | no negative slack | +5.2 ps worst (`func`, SS) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | no negative slack | +3.9 ps worst (FF) | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | open: 322.4 ps on 14 loads of one 98-load net at FF against 320 ps; capacitance passed | sign-off `electrical` |
+| Clocks and port skew | within 5% of the period | passed: port registers 40.6 ps from the mean at SS (limit 44.4 ps), clock pin slew 49.6 ps at TT (limit 60 ps) | sign-off `clocks` |
 | DRC, LVS, routing | no violation | passed (0 router violations) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence and RTL match | proved | passed | sign-off `equiv`, `rtl` |
-| Static IR drop, 1.5 mW per memory | 2% per rail | 0.99% VDD, 0.92% VSS | `scripts/ir_check.tcl` |
-| Static IR drop, sign-off | 2% per rail | 2.54% VDD, 2.11% VSS, open (`tool:`) | sign-off `ir`, with the memories' Liberty power |
-| SLVT share | at most 32% | 6.9% (4,807 of 69,607 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
+| Static IR drop | 2% per rail | 1.80% VDD, 1.32% VSS (2.54% and 2.11% in run 8, with 1.5 mW added to each memory) | sign-off `ir`, with the memories' Liberty power |
+| SLVT share | at most 32% | 8.2% (5,177 of 63,042 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
 | Flops behind clock gates | at least 90% | 94.6% (9,398 of 9,939 flops, 197 gates) | `scripts/check_gated_flops.tcl` on `final.odb` |
 | Floorplan and scan targets | every item | 55 of 55 | `scripts/check_floorplan.tcl` on `final.odb` |
 | Scan shift through every chain | every chain | 8 of 8 chains (1,406 and 1,407 flops on `clk`, 95 on `cfg_clk`) | `scripts/scan_shift_sim.py` on `final.odb` |
 | Control outputs known after reset | no X | passed | `make xsim` |
-| Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 14.9%, quarter rate 39.9% (2.92 and 7.83 mW of 19.62 mW) | `scripts/power_ratios.py` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed `ir` and `record` | `make -k signoff` |
+| Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 13.5%, quarter rate 39.1% (2.54 and 7.35 mW of 18.83 mW); 14.9% and 39.9% in run 8 | `scripts/power_ratios.py` |
+| Hold buffers | aim under 2,000 | 1,758 after the tree (8,099 in run 8) | `make clock-spread` on `6_cts.odb` |
+| Views read back | every view, model within 5 ps of the block | LEF, pins, supplies, netlist, both Liberty models load and link; the models read input setup slack 15.6 ps (SS) and 11.7 ps (FF) better than the block, an open item | `scripts/check_views.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, `electrical` open | `make -k signoff` |
 
 Memory timing and power rest on the kit's typical-only fakeram views and are
 estimates.
@@ -72,7 +71,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's own tests, `signoff run --only
 lock,design,bench,mutants,coverage` on the RTL, the flow through placement with the
 floorplan check and the scan shift simulation, and `signoff run --early` on
-the placed database. The flow stops on an unconstrained endpoint, a
+the placed database. The RTL sign-off needs no layout, so it runs beside the
+flow, two targets at a time. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an unconnected supply or an illegal
 placement.
 
@@ -85,9 +85,12 @@ placement.
 | `make cts`, `make grt` | clock tree with timing repair, then global route with repair on its parasitics |
 | `make route`, `make eco` | detailed route, then the timing ECO on the extracted routes |
 | `make final`, `make gds` | fill, `final.odb`, `final.def` and the netlist, then `final.gds` |
-| `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
+| `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF each on its own SPEF, netlist, SPEF, SDC, pin order |
+| `make check-views` | reads the LEF back in OpenROAD and each Liberty model in a small top, and compares the model's port slacks with the block's |
 | `make signoff` | every result from a clean checkout, the whole sign-off run and the project's own checks on the final layout (use `make -k signoff` to see every miss) |
-| `make check-final`, `make ir-check`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, the drop with the planned memory power, and the power ratios |
+| `make check-final`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, and the power ratios |
+| `make clock-spread` | clock arrival spread by gated branch, scan hops across branches and the hold buffer count, on `6_cts.odb` |
+| `make ir-check` | the drop with the planned 1.5 mW per memory, outside `make signoff` |
 | `make bumps` | rewrites `signoff/nfu_bumps.toml`, the bump feed points of the drop analysis |
 | `make check-floorplan`, `make scan-sim` | floorplan, pin and scan targets, and the shift simulation |
 | `make check-vt`, `make check-gating`, `make xsim` | SLVT share, gated-flop share, four-state reset check |
@@ -95,10 +98,12 @@ placement.
 | `make limb` | the whole-limb run outside CI, which prints the limb time |
 | `make model-test`, `make vectors` | model tests, and the vectors in `tests/cases/` |
 
-Each stage reruns only when the content of its inputs changes, and the flow
-repeats exactly at its pinned threads (four, and eight for detailed routing
-and the ECO). `build/` may be a link to a cache
-folder.
+Each stage reruns only when the content of its inputs changes. The layout
+stages repeat exactly at their pinned threads (four, and eight for detailed
+routing and the ECO). Synthesis does not: two syntheses of one commit gave
+netlists with the same cell counts but different nets, so a rebuild from
+synthesis lands a few picoseconds and some hold buffers away from the
+recorded run. `build/` may be a link to a cache folder.
 
 ## Contents
 
