@@ -65,6 +65,13 @@ set placement_density_floor 0.60
 set placement_density_margin 0.10
 set routing_adjustment 0.25
 
+# Repair limits ahead of routing.
+# Repair's own buffer trees reached 108 loads, and one of 98 loads missed the fast
+# corner's 320 ps slew limit by 2 ps once routed, so nets are split at 48 loads and
+# slew is repaired to 10% under the limit before detailed routing.
+set repair_max_fanout 48
+set repair_slew_margin 10
+
 # Scan chains by clock, compute chains first
 set scan_chain_plan {clk 7 cfg_clk 1}
 set scan_chain_count 8

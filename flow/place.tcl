@@ -28,7 +28,8 @@ report_tns
 report_wns
 
 # Repair slew, capacitance, fanout and long wires
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin
 detailed_placement
 estimate_parasitics -placement
 
