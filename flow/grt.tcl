@@ -81,10 +81,8 @@ puts [exec cat $report]
 # (GRT-0228), a count that had gone below zero, so the repaired design is routed afresh.
 set_dont_use $dont_use_cells
 set cells_before [llength [$block getInsts]]
-# Repair slew to the plain limit here, without placement's margin.
-# With the margin, repair put 88 buffers on near-critical nets and the routes lost 9 ps.
 set_max_fanout $repair_max_fanout [current_design]
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 10
