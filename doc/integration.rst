@@ -56,12 +56,19 @@ Keep in mind what the views rest on:
   parasitics, and the corners differ only in the cell models.
 - The memories have typical-corner views only. The block is timed with a
   10% derate on them, so every figure through a memory is an estimate.
-- ``write_timing_model`` drops every derate. The models' setup and hold arcs
-  therefore carry neither the 5% on-chip variation nor the memories' 10%,
-  and a top that applies its own derates reaches only the clock-to-output
-  arcs. The model's input setup slack reads up to about 16 ps better than
-  the block's own at SS (see *Open items*), so keep that much margin on the
-  macro's input paths at the top.
+- ``write_timing_model`` sets every derate aside, so the view script
+  measures what the 5% on-chip variation and the memories' 10% take from
+  each port's slack inside the block and adds it to the model. Each setup and
+  hold arc gets its input's share, less the part that the derates move the
+  budget's reference register. Each clock-to-output arc gets its output's
+  whole share. Apply your own derates at the top as usual. A top that derates
+  the clock-to-output arcs counts part of their share twice, so the outputs'
+  setup slack reads a few picoseconds worse than the block's own.
+- Each output has one clock-to-output arc, at its greatest delay, so a hold
+  check at the top against an output reads more slack than the block has,
+  by up to about 170 ps at SS and 110 ps at FF on ``m_axis_tdata``. Hold at
+  the outputs rests on the block meeting its 0 ps minimum output budget,
+  which ``signoff`` checks in the block's own timing.
 - The timing models are written without a driving cell on the inputs, so
   that your own drivers are timed at the top and not counted twice.
 - The models give the least and the greatest clock arrival at the macro's

@@ -144,10 +144,143 @@ if { $corner eq "slow" } {
   write_sdc -no_timestamp $views_dir/nfu_func.sdc
 }
 
+# Find the worst setup and hold slack from each input, for each edge at the port,
+# and the clock of its budget
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set worst {max INF min INF}
+      foreach path_end [find_timing_paths -${edge}_from $port -path_delay min_max] {
+        set side [$path_end min_max]
+        set slack [get_property $path_end slack]
+        if { ![$path_end is_unconstrained] && ([dict get $worst $side] eq "INF" || $slack < [dict get $worst $side]) } {
+          dict set worst $side $slack
+          dict set slacks $name clock [get_name [get_property $path_end startpoint_clock]]
+        }
+      }
+      dict set slacks $name $edge $worst
+    }
+  }
+  return $slacks
+}
+
+# Find the worst setup slack to each output, for each edge at the port
+proc output_slacks {} {
+  set slacks {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set worst INF
+      foreach path_end [find_timing_paths -${edge}_to $port -path_delay max] {
+        set slack [get_property $path_end slack]
+        if { ![$path_end is_unconstrained] && ($worst eq "INF" || $slack < $worst) } {
+          set worst $slack
+        }
+      }
+      dict set slacks $name $edge $worst
+    }
+  }
+  return $slacks
+}
+
+# Read the clock arrival at the register that each clock's budgets count from
+proc reference_arrivals {} {
+  set arrivals {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set pin $::clock_arrival::chosen($key)
+    dict set arrivals [lindex [split $key ,] 0] \
+      [dict create max [get_property $pin arrival_max_rise] min [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+# Measure what the derates take from each port's slack inside the block.
+# write_timing_model sets the derates aside, so the model holds the block's paths at their
+# underated delay, and a top, which derates delay arcs but not checks, never counts them
+# on the inputs. Each check arc gets its input's difference, less the part by which the
+# derates move the budget's reference register, since the top counts the budgets from
+# that register's derated arrival. Each clock-to-output arc gets its output's whole
+# difference, so the outputs read a few picoseconds pessimistic at a derating top.
+set derated [input_slacks]
+set derated_outputs [output_slacks]
+set derated_references [reference_arrivals]
+unset_timing_derate
+set underated [input_slacks]
+set underated_outputs [output_slacks]
+set underated_references [reference_arrivals]
+set reference_shares {}
+dict for {clock arrival} $derated_references {
+  set late [expr {[dict get $arrival max] - [dict get $underated_references $clock max]}]
+  set early [expr {[dict get $underated_references $clock min] - [dict get $arrival min]}]
+  dict set reference_shares $clock [dict create max $late min $early]
+  puts [format "views: derates move the %s reference %.2f ps late and %.2f ps early" $clock $late $early]
+}
+puts "views: derate share measured on [dict size $derated] inputs and [dict size $derated_outputs] outputs"
+
 # Write the timing model of this corner.
 # The parasitics are read again first, since OpenSTA keeps the nets reduced with the
 # 5 fF port load of the timing above, and the model, which drops that load, then
 # counted it twice into every output arc (12 to 16 ps at SS).
 read_spef $views_dir/nfu_$corner.spef
-write_timing_model -library_name nfu_$corner $views_dir/nfu_$corner.lib
-puts "views: wrote nfu_$corner.spef and nfu_$corner.lib"
+set model_file $views_dir/nfu_$corner.lib
+write_timing_model -library_name nfu_$corner $model_file.underated
+
+# Add the derate share to each check and clock-to-output arc
+set stream [open $model_file.underated]
+set lines [split [read $stream] "\n"]
+close $stream
+set pin ""
+set check ""
+set table ""
+set patched 0
+set output {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("(.*)"\)\s*\{} $line -> pin] } {
+    set check ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*(\S+);} $line -> timing_type] } {
+    set check [switch $timing_type {
+      setup_rising { list max }
+      hold_rising { list min }
+      rising_edge { list delay }
+      default { list }
+    }]
+  } elseif { [regexp {^\s*(rise|fall)_constraint\(} $line -> table] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> table] } {
+  } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
+    set table ""
+  } elseif { $check eq "delay" && $table ne "" && [regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $line -> head values tail] } {
+    set with [dict get $derated_outputs $pin $table]
+    set without [dict get $underated_outputs $pin $table]
+    if { $with eq "INF" || $without eq "INF" } {
+      error "views: $pin has a clock-to-output arc in the model but no $table path in the block"
+    }
+    set share [expr {$without - $with}]
+    set shifted [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $share}] }]
+    set line "$head[join $shifted ,]$tail"
+    incr patched
+  } elseif { $check in {max min} && [regexp {^(\s*values\(")([-0-9.e]+)("\);.*)$} $line -> head value tail] } {
+    if { ![dict exists $derated $pin $table $check] } {
+      error "views: the model has a $check check on $pin that the block's timing does not show"
+    }
+    set with [dict get $derated $pin $table $check]
+    set without [dict get $underated $pin $table $check]
+    if { $with eq "INF" || $without eq "INF" } {
+      error "views: $pin has a $check check in the model but no $table path in the block"
+    }
+    set clock [dict get $derated $pin clock]
+    if { ![dict exists $reference_shares $clock] } {
+      error "views: $pin has its budget on $clock, which has no reference register"
+    }
+    set share [expr {$without - $with - [dict get $reference_shares $clock $check]}]
+    set line [format "%s%.5f%s" $head [expr {$value + $share}] $tail]
+    incr patched
+  }
+  lappend output $line
+}
+set stream [open $model_file w]
+puts -nonewline $stream [join $output "\n"]
+close $stream
+file delete $model_file.underated
+puts "views: wrote nfu_$corner.spef and nfu_$corner.lib, $patched values with the derate share added"
