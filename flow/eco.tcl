@@ -43,7 +43,8 @@ report_worst_slack -min >> $report
 puts "Timing on the extracted routes before the ECO:"
 puts [exec cat $report]
 
-# Note each net's pins and their places, to find the nets that the ECO touches
+# Note each net's pins and their shapes in place, to find the nets that the ECO touches.
+# A threshold twin keeps its pin shapes and its wires, but an upsized cell does not.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -52,8 +53,10 @@ proc net_pins {block} {
     }
     set entries {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set box [[$iterm getMTerm] getBBox]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
     }
     dict set pins [$net getName] [lsort $entries]
   }
@@ -100,6 +103,46 @@ foreach inst [$block getInsts] {
     dict set moved [$inst getName] $distance
     puts [format "Clock buffer %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $sinks]]
   }
+}
+
+# Give each register that hangs far from its clock driver a leaf buffer of its own,
+# halfway along. The tree builder hung the pass-through's lone out_valid register on a
+# branch net 81 um away, and its clock pin slew at TT reached 65.9 ps against 60 ps.
+# Every other register clock pin of that build stayed within the limit.
+set clock_pin_reach 50.0
+set clock_leaf_master BUFx4_ASAP7_75t_$primary_vt
+set dbu [$block getDbUnitsPerMicron]
+set far_pins {}
+foreach clock_pin [get_pins */CLK] {
+  set clock_iterm [sta::sta_to_db_pin $clock_pin]
+  if { [$clock_iterm getNet] eq "NULL" } {
+    continue
+  }
+  set clock_net [$clock_iterm getNet]
+  set driver [$clock_net getFirstOutput]
+  if { [$clock_net getSigType] ne "CLOCK" || $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+  if { $distance > $clock_pin_reach } {
+    lappend far_pins [list $clock_pin $clock_iterm $distance [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]]
+  }
+}
+set reach_buffers 0
+foreach far $far_pins {
+  lassign $far clock_pin clock_iterm distance x y
+  set inst [$clock_iterm getInst]
+  insert_buffer -buffer_cell $clock_leaf_master -load_pins $clock_pin \
+    -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
+  set new_net [$clock_iterm getNet]
+  $new_net setSigType CLOCK
+  set buffer [[$new_net getFirstOutput] getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Register %s %.1f um from its clock driver, buffered halfway" [$inst getName] $distance]
+  incr reach_buffers
 }
 
 # Find instances by the names that timing reports print, without escapes
@@ -209,6 +252,44 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# Upsize on the paths that the swaps left short. On each, the stage of the greatest delay
+# whose cell has a stronger twin gets it, and the legalization and reroute below take the
+# wider cell. The repair stops when no path is short or no stage can grow.
+set setup_upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set grown {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin -group_path_count 200 -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set best ""
+    set best_delay 0
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [instance_of_pin [get_full_name $pin]]
+      if { $inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch -exact $grown $inst] >= 0 } {
+        continue
+      }
+      set stage [expr {[get_property [lindex $points $index+1] arrival] - [get_property [lindex $points $index-1] arrival]}]
+      if { $stage > $best_delay && [stronger_master [$inst getMaster]] ne "NULL" } {
+        set best $inst
+        set best_delay $stage
+      }
+    }
+    if { $best ne "" } {
+      set stronger [stronger_master [$best getMaster]]
+      puts [format "Setup: %s %s to %s, stage of %.1f ps" [$best getName] [[$best getMaster] getName] [$stronger getName] $best_delay]
+      $best swapMaster $stronger
+      lappend grown $best
+    }
+  }
+  incr setup_upsized [llength $grown]
+  if { ![llength $grown] } {
+    break
+  }
+}
+
 # Repair slew by a stronger driver on each net whose pins exceed the limit at any corner.
 # The resizer's own repair would buffer, which it cannot do on a routed database (RSZ-0074),
 # and this comes after the hold repair, which stops on the swapped drivers' nets (EST-0104).
@@ -310,7 +391,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $reach_buffers far registers buffered, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, $setup_upsized cells upsized for setup, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
