@@ -252,44 +252,6 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# Upsize on the paths that the swaps left short. On each, the stage of the greatest delay
-# whose cell has a stronger twin gets it, and the legalization and reroute below take the
-# wider cell. The repair stops when no path is short or no stage can grow.
-set setup_upsized 0
-for {set round 0} {$round < 3} {incr round} {
-  set grown {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin -group_path_count 200 -endpoint_path_count 1] {
-    set points [get_property $path points]
-    set best ""
-    set best_delay 0
-    for {set index 1} {$index < [llength $points] - 1} {incr index} {
-      set pin [get_property [lindex $points $index] pin]
-      if { [get_property $pin direction] ne "output" } {
-        continue
-      }
-      set inst [instance_of_pin [get_full_name $pin]]
-      if { $inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch -exact $grown $inst] >= 0 } {
-        continue
-      }
-      set stage [expr {[get_property [lindex $points $index+1] arrival] - [get_property [lindex $points $index-1] arrival]}]
-      if { $stage > $best_delay && [stronger_master [$inst getMaster]] ne "NULL" } {
-        set best $inst
-        set best_delay $stage
-      }
-    }
-    if { $best ne "" } {
-      set stronger [stronger_master [$best getMaster]]
-      puts [format "Setup: %s %s to %s, stage of %.1f ps" [$best getName] [[$best getMaster] getName] [$stronger getName] $best_delay]
-      $best swapMaster $stronger
-      lappend grown $best
-    }
-  }
-  incr setup_upsized [llength $grown]
-  if { ![llength $grown] } {
-    break
-  }
-}
-
 # Repair slew by a stronger driver on each net whose pins exceed the limit at any corner.
 # The resizer's own repair would buffer, which it cannot do on a routed database (RSZ-0074),
 # and this comes after the hold repair, which stops on the swapped drivers' nets (EST-0104).
@@ -391,7 +353,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $reach_buffers far registers buffered, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, $setup_upsized cells upsized for setup, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $reach_buffers far registers buffered, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
