@@ -76,13 +76,11 @@ report_worst_slack -min >> $report
 puts "Timing on the first routes:"
 puts [exec cat $report]
 
-# Repair what the routes' parasitics show, and route the changed nets again.
-# Routing every net afresh after the repair lost what the repair had gained: on one
-# build the routes read -53.8 ps against -35.9 ps incrementally. The GRT-0228 stop of
-# an earlier tree in the incremental reroute has not been seen since.
+# Repair what the routes' parasitics show, then route every net again.
+# The incremental reroute took a tree of mixed buffer sizes to an edge usage of 65,535
+# (GRT-0228), a count that had gone below zero, so the repaired design is routed afresh.
 set_dont_use $dont_use_cells
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -repair_tns 100
@@ -91,8 +89,8 @@ repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
-tee -variable route_log [list global_route -end_incremental -congestion_report_file $congested_cells \
-  -allow_congestion -verbose]
+tee -variable route_log [list global_route -congestion_report_file $congested_cells \
+  -congestion_iterations 50 -allow_congestion -verbose]
 estimate_parasitics -global_routing
 puts "Repair on the routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
