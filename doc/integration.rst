@@ -4,8 +4,8 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
 eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
 the final netlist, the parasitics, the functional constraints and its pin
-list. The block is not signed off yet. Its measured figures and open items
-are listed at the end, under *Results* and *Open items*.
+list. Release 1.0 (commit 4fa76ea) is signed off. Its measured figures and
+open items are listed at the end, under *Results* and *Open items*.
 
 Views
 -----
@@ -66,7 +66,7 @@ Keep in mind what the views rest on:
   setup slack reads a few picoseconds worse than the block's own.
 - Each output has one clock-to-output arc, at its greatest delay, so a hold
   check at the top against an output reads more slack than the block has,
-  by up to about 170 ps at SS and 110 ps at FF on ``m_axis_tdata``. Hold at
+  by up to 164 ps at SS and 95 ps at FF on ``m_axis_tdata`` in run 12. Hold at
   the outputs rests on the block meeting its 0 ps minimum output budget,
   which ``signoff`` checks in the block's own timing.
 - The timing models are written without a driving cell on the inputs, so
@@ -252,10 +252,10 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are from run 9, the build of
-commit 8d8026a from an empty folder, described in the run record *Run 9:
-closure from an empty build folder*. Timing is on the extracted parasitics
-with the built clock tree.
+The figures below, and those under *Open items*, are from run 12, the build
+of release 1.0 from an empty folder, described in the run record *Runs 10 to
+13: the builds to release 1.0*. Timing is on the extracted parasitics with the
+built clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -263,34 +263,40 @@ with the built clock tree.
 
    * - Figure
      - Limit
-     - Run 9
+     - Run 12
    * - Worst setup slack, SS, both modes
      - no negative slack
-     - +5.2 ps
+     - +3.4 ps
    * - Worst hold slack, SS, TT and FF, both modes
      - no negative slack
-     - +3.9 ps (FF)
+     - +2.7 ps (FF)
    * - Port register skew from the mean arrival at SS
      - 44.4 ps
-     - 40.6 ps
+     - 25.9 ps
    * - Clock pin slew at TT
      - 60 ps
-     - 49.6 ps
+     - 57.9 ps
+   * - Mean clock arrival at the registers, ``clk``
+     -
+     - 292.0 ps (SS), 214.9 ps (TT), 171.1 ps (FF)
+   * - Mean clock arrival at the registers, ``cfg_clk``
+     -
+     - 129.8 ps (SS), 95.9 ps (TT), 76.5 ps (FF)
    * - Standard-cell power at TT, full load
      -
-     - 18.83 mW
+     - 18.93 mW
    * - Standard-cell power at TT, quarter rate
      - 40% of full load
-     - 7.35 mW (39.1%)
+     - 7.41 mW (39.1%)
    * - Standard-cell power at TT, idle
      - 15% of full load
-     - 2.54 mW (13.5%)
+     - 2.58 mW (13.6%)
    * - Total power at TT, full load, from sign-off
      -
-     - 47.05 mW, of which the memories' Liberty views give 28.22 mW
+     - 47.15 mW, of which the memories' Liberty views give 28.22 mW
    * - Static drop with the memories' Liberty power
      - 2% per rail
-     - 1.80% ``VDD``, 1.32% ``VSS``
+     - 1.60% ``VDD``, 1.24% ``VSS``
    * - DRC, LVS and routing
      - no violation
      - passed, 0 router violations
@@ -298,6 +304,9 @@ with the built clock tree.
      - 1,406 or 1,407 on ``clk``
      - 1,407 flops in chains 0 and 1, 1,406 in chains 2 to 6 and 95 in
        chain 7, and all eight shift in simulation
+   * - Timing models against the block, worst group
+     - 5 ps of model optimism
+     - setup -0.3 ps (SS) and +1.7 ps (FF)
 
 Open items
 ----------
@@ -307,19 +316,13 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 9
+     - Run 12
      - What it means for you
-   * - Sign-off
-     - SIGNOFF OPEN, 26 checks passed, ``electrical`` open
-     - The block is not signed off.
-   * - Slew at FF
-     - 322.4 ps on 14 loads of one net of 98 loads, limit 320 ps
-     - Inside the macro. It does not reach a port.
-   * - Timing models against the block
-     - model input setup slack 15.6 ps (SS) and 11.7 ps (FF) better than
-       the block's, limit 5 ps
-     - ``write_timing_model`` drops every derate. Keep that margin on the
-       macro's input paths at the top.
+   * - Hold at the outputs in the timing models
+     - up to 164 ps (SS) and 95 ps (FF) more slack than the block's, on
+       ``m_axis_tdata``
+     - Each output has one clock-to-output arc, at its greatest delay. Rely
+       on the 0 ps minimum output budget, which the block meets.
    * - Memory power
      - 3.2 mW for each fakeram7_128x64 and 6.2 mW for each
        fakeregfile_128x64 from the kit's Liberty, 28.2 mW in all, against

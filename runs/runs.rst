@@ -111,3 +111,43 @@ memories.
      - 0 router, deck passed
      - 59,995 synthesized, 63,042 placed
      - 9,295 (sign-off)
+   * - :doc:`r10_release`, run 10
+     - acdffa5, 73ad2e1 from global route
+     - GDS from an empty folder, whole sign-off run
+     - -2.8 at sign-off
+     - -4.3
+     - +2.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,995 synthesized
+     - 9,318 (sign-off)
+   * - :doc:`r10_release`, run 11
+     - 1009530
+     - GDS from an empty folder, whole sign-off run
+     - -16.0 at sign-off
+     - -207.4
+     - +3.3 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,995 synthesized
+     - 9,366 (sign-off)
+   * - :doc:`r10_release`, run 12
+     - 8529be3, 4fa76ea from the ECO
+     - GDS from an empty folder, whole sign-off run, SIGNOFF PASS, recorded
+     - +3.4 at sign-off
+     - 0
+     - +2.7 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 59,995 synthesized, 63,417 placed
+     - 9,345 (sign-off)
+   * - :doc:`r10_release`, run 13
+     - 5cbf7da
+     - stopped in global route (GRT-0228)
+     - -56.5 on the first routes
+     -
+     -
+     -
+     -
+     - 59,995 synthesized
+     -

@@ -10,51 +10,60 @@ eight of them.
 
 ![Routed layout](runs/layout.png)
 
-The block has been built at full size from RTL to GDS on its designed
-floorplan, from an empty build folder at commit 8d8026a, and the whole
-sign-off run has been made on the result (run 9, runs/r09_closure.rst). It is
-**not signed off**: the run ends in SIGNOFF OPEN with 26 checks passed
-and one open, the slew of one net of 98 loads at FF, 2.4 ps over the limit
-on 14 of its loads. Setup and hold are met at every corner in both modes, and the static drop now passes on the memories' Liberty power. The
-open items are in the table below and in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is commit 4fa76ea, and the block is **signed off**. Run 12 built
+it from an empty folder by `make -k signoff` (runs/r10_release.rst): the whole
+sign-off run ended in SIGNOFF PASS with 27 checks passed, every check of the
+project's own passed on the same layout, and `signoff run signoff/nfu.toml
+--release` passed on it. Later commits leave every build input as it is at
+4fa76ea and add documents and records. The global-route change of 5cbf7da was
+reverted in f5b9e73 after it stopped run 13.
+`signoff/pending` is empty. The memories' timing and power rest on the kit's
+typical-only fakeram views, so those figures are estimates.
 
 The RTL is frozen at commit 08bb358. An RTL change after it needs a reason
 from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 9, the build of commit 8d8026a from an empty folder by
-`make -k signoff`, unless the row says otherwise.
+Figures are from run 12, the release build, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Row pass, cycles times lanes | at most 1,024 | 1,024 (one lane, a row every 1,024 cycles) | sign-off bench `test=workload` |
 | Limb time, both passes | stated in the specification | 525,481 cycles (524,288 + 1,193): pass 1 262,915, pass 2 262,562 | `make limb` |
 | Butterfly lanes | 1 or 2, whichever is nearer 50,000 cells | 1 | runs/r01_lane_count.rst, 0f835e2 |
-| Cells | planned 50,000, at most twice | 59,995 synthesized, 63,042 placed with taps and repairs | sign-off `size` and figures |
+| Cells | planned 50,000, at most twice | 59,995 synthesized, 63,417 placed with taps and repairs | sign-off `size` and figures |
 | Die area | at most 21,600 um2 | 21,557 um2 (179.82 x 119.88 um) | sign-off `goals` |
-| Bench, bit-exact against the model | every run passes | 7 of 7 on the RTL, 14 of 14 on the two netlists | sign-off `bench`, `gatesim` |
+| Bench, bit-exact against the model | every run passes | 11 of 11 items on the RTL, 14 of 14 on the two netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| Setup at SS, both modes | no negative slack | +5.2 ps worst (`func`, SS) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | no negative slack | +3.9 ps worst (FF) | sign-off `slack` |
-| Slew, capacitance, fanout | Liberty and SDC limits | open: 322.4 ps on 14 loads of one 98-load net at FF against 320 ps; capacitance passed | sign-off `electrical` |
-| Clocks and port skew | within 5% of the period | passed: port registers 40.6 ps from the mean at SS (limit 44.4 ps), clock pin slew 49.6 ps at TT (limit 60 ps) | sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | sign-off `coverage` |
+| Setup at SS, both modes | no negative slack | +3.4 ps worst (`func`, SS) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | no negative slack | +2.7 ps worst (FF) | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passed: worst slew 298.7 ps at SS against 320 ps | sign-off `electrical` |
+| Clocks and port skew | within 5% of the period | passed: port registers 25.9 ps from the mean at SS (limit 44.4 ps), clock pin slew 57.9 ps at TT (limit 60 ps) | sign-off `clocks` |
 | DRC, LVS, routing | no violation | passed (0 router violations) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence and RTL match | proved | passed | sign-off `equiv`, `rtl` |
-| Static IR drop | 2% per rail | 1.80% VDD, 1.32% VSS (2.54% and 2.11% in run 8, with 1.5 mW added to each memory) | sign-off `ir`, with the memories' Liberty power |
-| SLVT share | at most 32% | 8.2% (5,177 of 63,042 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
-| Flops behind clock gates | at least 90% | 94.6% (9,398 of 9,939 flops, 197 gates) | `scripts/check_gated_flops.tcl` on `final.odb` |
+| Static IR drop | 2% per rail | 1.60% VDD, 1.24% VSS, with the memories' Liberty power | sign-off `ir` |
+| SLVT share | at most 32% | 8.6% (5,466 of 63,417 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
+| Flops behind clock gates | at least 90% | 94.6% (9,398 of 9,939 flops) | `scripts/check_gated_flops.tcl` on `final.odb` |
 | Floorplan and scan targets | every item | 55 of 55 | `scripts/check_floorplan.tcl` on `final.odb` |
 | Scan shift through every chain | every chain | 8 of 8 chains (1,406 and 1,407 flops on `clk`, 95 on `cfg_clk`) | `scripts/scan_shift_sim.py` on `final.odb` |
 | Control outputs known after reset | no X | passed | `make xsim` |
-| Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 13.5%, quarter rate 39.1% (2.54 and 7.35 mW of 18.83 mW); 14.9% and 39.9% in run 8 | `scripts/power_ratios.py` |
-| Hold buffers | aim under 2,000 | 1,758 after the tree (8,099 in run 8) | `make clock-spread` on `6_cts.odb` |
-| Views read back | every view, model within 5 ps of the block | LEF, pins, supplies, netlist, both Liberty models load and link; the models read input setup slack 15.6 ps (SS) and 11.7 ps (FF) better than the block, an open item | `scripts/check_views.tcl` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, `electrical` open | `make -k signoff` |
+| Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 13.6%, quarter rate 39.1% (2.58 and 7.41 mW of 18.93 mW) | `scripts/power_ratios.py` |
+| Hold buffers | aim under 2,000 | 1,705 after the tree, 1,781 in all (8,099 in run 8) | `scripts/clock_spread.tcl` on `6_cts.odb` |
+| Views read back | every view, model within 5 ps of the block | passed: LEF, pins, supplies, netlist, both models; model setup slack at most -0.3 ps (SS) and +1.7 ps (FF) from the block's by group | `scripts/check_views.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; `--release` from this checkout, SIGNOFF PASS, 29 passed | `make -k signoff`, `signoff run --release` |
 
-Memory timing and power rest on the kit's typical-only fakeram views and are
-estimates.
+Open items, none of which is a sign-off miss:
+
+- The memories' timing and power are estimates from typical-only views.
+- The bump model of the drop analysis is an assumption for the chip team.
+- The quarter-rate power ratio is 0.9 point under its limit, short of the one point aimed at.
+- The timing models carry one clock-to-output arc for each output, at its
+  greatest delay, so hold at the top against an output reads up to 164 ps
+  (SS) and 95 ps (FF) more slack than the block has (doc/integration.rst).
 
 ## Using the repository
 
