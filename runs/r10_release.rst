@@ -5,8 +5,8 @@ Run 9 left one sign-off miss, the FF slew of one net of 98 loads, and the
 timing models read the input paths up to 15.6 ps optimistic. Runs 10 to 13 are
 four builds from empty folders, each by ``make -k signoff SIGNOFF_ARGS=--record``
 in a fresh clone, at four threads and eight for detailed routing and the ECO.
-Each one found the next miss, so the fixes below were tried on copies of the
-previous build's databases before they went into the next one.
+Each one found the next miss. Where time allowed, a fix was tried on a copy of
+the previous build's databases before it went into the next build.
 
 Slew at FF
 ----------
@@ -17,7 +17,7 @@ stopped 2 ps short. Placement repair now splits nets above 48 loads, and both
 placement and global-route repair take slew to 10% under the limit. Repair's
 own trees had reached 108 loads. Placement found 126 to 140 fanout violations
 and added 148 to 173 buffers, and global route repaired 28 to 43 nets to the
-margin. ``electrical`` passed in runs 10 and 11, so its pending row went.
+margin. ``electrical`` passed in runs 10, 11 and 12, so its pending row went.
 
 Run 10
 ------
@@ -80,10 +80,10 @@ reroute and extraction, so it is not in the flow.
 
 The larger loss was in the global route. Its repair had reached -15.4 ps in
 run 10 and -42.3 ps in run 11, but routing every net afresh after the repair
-read -41.6 ps and -53.8 ps. Global route now reroutes only the nets that its
-repair changed (``-start_incremental``), as it did before run 9. On run 11's
-clock tree the routes then read -35.9 ps, without the GRT-0228 stop that had
-led to the fresh route.
+read -41.6 ps and -53.8 ps. Rerouting only the nets that the repair changed
+(``-start_incremental``), as before run 9, read -35.9 ps on run 11's clock
+tree without the GRT-0228 stop that had led to the fresh route, so run 13
+took it. It stopped there (below), and the fresh route stands.
 
 Timing models
 -------------
@@ -103,27 +103,32 @@ share. The check on run 9's layout, and then on run 11's own views:
      - Run 9, before
      - Run 9, shares added
      - Run 11
+     - Run 12
    * - Inputs, setup, SS
      - +15.60
      - -0.42
      - -5.38
+     - -0.26
    * - Outputs, setup, SS
      - +9.44
      - -7.09
      - -6.79
+     - -5.68
    * - Inputs, setup, FF
      - +11.73
      - +2.16
      - +1.81
+     - +1.67
    * - Outputs, setup, FF
      - +1.65
      - -8.61
      - -8.44
+     - -8.03
 
 A top that derates the clock-to-output arcs counts part of the output share
 twice, which is why the outputs read pessimistic. Each output has one arc, at
 its greatest delay, so hold against an output reads too much slack at the top
-(up to 170 ps at SS on run 9's layout). The integration notes say so.
+(up to 164 ps at SS and 95 ps at FF in run 12). The integration notes say so.
 
 Run 12: the release build
 -------------------------
