@@ -39,6 +39,14 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# Put every module's wires and cells in name order. Passes leave them in an order that
+# changes from run to run, and ABC's result and the enumerated names follow that order,
+# so two runs gave different netlists; sorted, the order depends on the names alone.
+proc sort_design {} {
+    write_rtlil -sort /dev/null
+}
+sort_design
+
 # Map flops to cells that have a scan twin
 set dont_use_args {}
 foreach cell $dont_use_cells {
@@ -60,6 +68,7 @@ foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
 setundef -zero
+sort_design
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clk_period -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 
 # Drop the keep marks that held the adder trees through ABC, so that their aliased nets
@@ -72,12 +81,14 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 
 # Give every cell a public name, then flatten with the unit as prefix
+sort_design
 yosys rename -enumerate -pattern _%_ *
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
+sort_design
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 puts "synth: wrote $build_dir/1_synth.v"
 
