@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views slew-margin clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -132,17 +132,23 @@ $(FINAL_DB): $(BUILD_DIR)/final.sha256
 $(FINAL_GDS): $(BUILD_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/final.def --out $@
 
-# Hand-off views, each timing corner in a session of its own
+# Hand-off views, each timing corner in a session of its own, the two side by side
 views: $(FINAL_DB) $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/views_slow.log flow/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/views_fast.log flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/views_slow.log flow/views.tcl > $(BUILD_DIR)/views_slow.out 2>&1 & slow=$$!; \
+	  VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/views_fast.log flow/views.tcl > $(BUILD_DIR)/views_fast.out 2>&1; fast=$$?; \
+	  wait $$slow; slow=$$?; tail -n 5 $(BUILD_DIR)/views_slow.out $(BUILD_DIR)/views_fast.out; \
+	  test $$slow -eq 0 -a $$fast -eq 0
 	cp $(FINAL_GDS) $(VIEWS_DIR)/nfu.gds
 
 # Read the views back, each corner's model against the block's own port paths
 check-views: views
 	$(OPENROAD) -log $(BUILD_DIR)/check_views.log scripts/check_views.tcl
+
+# Timing at both ends of the clock-port slew range, against the block's own margins
+slew-margin: views
+	$(OPENROAD) -log $(BUILD_DIR)/clock_slew_margin.log scripts/clock_slew_margin.tcl
 
 # Clock arrival spread by gated branch, scan hops across branches and the hold buffer count
 clock-spread: $(CTS_DB)
@@ -186,7 +192,7 @@ power-ratios: $(FINAL_GDS)
 
 # Every result from a clean checkout, then sign-off and the project's own checks.
 # Run it as make -k signoff to see every miss in one pass.
-signoff: signoff-run check-final check-views xsim power-ratios limb
+signoff: signoff-run check-final check-views slew-margin xsim power-ratios limb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=

@@ -213,16 +213,17 @@ foreach cell [lsort -unique $port_registers] {
   }
 }
 
-# Repair hold with buffers, keeping a few picoseconds over the extracted figures
+# Repair hold with buffers to the block's hold margin and the reroute allowance over the
+# extracted figures
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin 4 -setup_margin 2
+repair_timing -hold -hold_margin [expr {$hold_margin + $eco_reroute_allowance}] -setup_margin 2
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Repair setup by threshold swaps alone. An SLVT twin has the footprint and pins of its
 # LVT cell, so the swap needs no new wires, and the resizer's own setup repair cannot
 # run here, as it rebuilds changed nets from routes that it cannot read (RSZ-0074).
 set swaps 0
-set swap_margin 3
+set swap_margin [expr {$setup_margin + $eco_reroute_allowance}]
 for {set round 0} {$round < 6} {incr round} {
   set swapped_now 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $swap_margin -group_path_count 500 -endpoint_path_count 1] {

@@ -72,6 +72,23 @@ set routing_adjustment 0.25
 set repair_max_fanout 48
 set repair_slew_margin 10
 
+# The block's own margins over sign-off's limits, in ps (specification, Clocks): setup at
+# SS and hold at every corner, in both modes, with the constraints as written. The ECO
+# repairs to them with an allowance for its own reroute, which took the extracted hold
+# slack from its 4 ps target to 2.7 ps and left setup 0.4 ps over its 3 ps target in
+# the release 1.0 build.
+set setup_margin 5.0
+set hold_margin 3.0
+set eco_reroute_allowance 3.0
+
+# Clock-port transition, in ps, at each end of the range that the block is built for, by
+# corner (specification, Clocks). The views and the slew margin check read it.
+set clock_port_slew_range {
+  slow    {15 88}
+  typical {10 60}
+  fast    {8 46}
+}
+
 # Scan chains by clock, compute chains first
 set scan_chain_plan {clk 7 cfg_clk 1}
 set scan_chain_count 8

@@ -185,6 +185,30 @@ proc output_slacks {} {
   return $slacks
 }
 
+# Find the latest and the earliest arrival at each output, for each edge at the port
+proc output_arrivals {} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set value INF
+        foreach path_end [find_timing_paths -${edge}_to $port -path_delay $side] {
+          if { [$path_end is_unconstrained] } {
+            continue
+          }
+          set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+          if { $value eq "INF" || ($side eq "max" ? $arrival > $value : $arrival < $value) } {
+            set value $arrival
+          }
+        }
+        dict set arrivals $name $edge $side $value
+      }
+    }
+  }
+  return $arrivals
+}
+
 # Read the clock arrival at the register that each clock's budgets count from
 proc reference_arrivals {} {
   set arrivals {}
@@ -203,40 +227,78 @@ proc reference_arrivals {} {
 # derates move the budget's reference register, since the top counts the budgets from
 # that register's derated arrival. Each clock-to-output arc gets its output's whole
 # difference, so the outputs read a few picoseconds pessimistic at a derating top.
-set derated [input_slacks]
-set derated_outputs [output_slacks]
-set derated_references [reference_arrivals]
-unset_timing_derate
-set underated [input_slacks]
-set underated_outputs [output_slacks]
-set underated_references [reference_arrivals]
-set reference_shares {}
-dict for {clock arrival} $derated_references {
-  set late [expr {[dict get $arrival max] - [dict get $underated_references $clock max]}]
-  set early [expr {[dict get $underated_references $clock min] - [dict get $arrival min]}]
-  dict set reference_shares $clock [dict create max $late min $early]
-  puts [format "views: derates move the %s reference %.2f ps late and %.2f ps early" $clock $late $early]
+#
+# The model's arcs are scalar in the clock's transition, and the clock port's transition
+# moves the tree's insertion: with an ideal clock edge the model's hold arcs read up to
+# 7.7 ps optimistic against the block's timing with a BUFx4 on the port (release 1.0).
+# So the block is timed at each end of the clock-port slew range that it is built for
+# (specification, Clocks): the setup arcs and the least clock-to-output delays are taken
+# where the clock is fastest, and the hold arcs and the greatest clock-to-output delays
+# where it is slowest, so that the model reads no better than the block anywhere in the range.
+set clock_ports [get_ports {clk cfg_clk}]
+lassign [dict get $clock_port_slew_range $corner] slew(low) slew(high)
+set ends {low high}
+proc set_clock_slew { end } {
+  set_input_transition $::slew($end) $::clock_ports
+  set measured [get_property [get_ports clk] slew_max_rise]
+  if { abs($measured - $::slew($end)) > 0.01 } {
+    error "views: the clock port reads $measured ps of transition, not the $::slew($end) ps set"
+  }
+  puts "views: clock ports at the $end end of the range, $::slew($end) ps"
 }
-puts "views: derate share measured on [dict size $derated] inputs and [dict size $derated_outputs] outputs"
+foreach end $ends {
+  set_clock_slew $end
+  set derated($end) [input_slacks]
+  set derated_outputs($end) [output_slacks]
+  set derated_arrivals($end) [output_arrivals]
+  set derated_references($end) [reference_arrivals]
+}
 
-# Write the timing model of this corner.
-# The parasitics are read again first, since OpenSTA keeps the nets reduced with the
-# 5 fF port load of the timing above, and the model, which drops that load, then
+# Write the model of this corner at each end, without derates.
+# The parasitics are read again before each, since OpenSTA keeps the nets reduced with
+# the 5 fF port load of the timing above, and the model, which drops that load, then
 # counted it twice into every output arc (12 to 16 ps at SS).
-read_spef $views_dir/nfu_$corner.spef
+unset_timing_derate
 set model_file $views_dir/nfu_$corner.lib
-write_timing_model -library_name nfu_$corner $model_file.underated
+foreach end $ends {
+  set_clock_slew $end
+  set underated($end) [input_slacks]
+  set underated_outputs($end) [output_slacks]
+  set underated_arrivals($end) [output_arrivals]
+  set underated_references($end) [reference_arrivals]
+  set reference_shares($end) {}
+  dict for {clock arrival} $derated_references($end) {
+    set late [expr {[dict get $arrival max] - [dict get $underated_references($end) $clock max]}]
+    set early [expr {[dict get $underated_references($end) $clock min] - [dict get $arrival min]}]
+    dict set reference_shares($end) $clock [dict create max $late min $early]
+    puts [format "views: at the %s end the derates move the %s reference %.2f ps late and %.2f ps early" \
+            $end $clock $late $early]
+  }
+  read_spef $views_dir/nfu_$corner.spef
+  write_timing_model -library_name nfu_$corner $model_file.$end
+  set stream [open $model_file.$end]
+  set lines($end) [split [read $stream] "\n"]
+  close $stream
+  file delete $model_file.$end
+}
+puts "views: derate share measured on [dict size $derated(low)] inputs and [dict size $derated_outputs(low)] outputs"
+if { [llength $lines(low)] != [llength $lines(high)] } {
+  error "views: the models at the two ends have [llength $lines(low)] and [llength $lines(high)] lines"
+}
 
-# Add the derate share to each check and clock-to-output arc
-set stream [open $model_file.underated]
-set lines [split [read $stream] "\n"]
-close $stream
+# Build the greatest model, for setup, and the least model, for hold (read_liberty -min),
+# from the two ends, with the derate share added to each check and clock-to-output arc.
+# write_timing_model gives each output one arc at its greatest underated delay, so the
+# least model moves each arc by the earliest derated arrival less the latest underated
+# one; its check arcs are those of the greatest model.
+set min_model_file $views_dir/nfu_${corner}_min.lib
+set output {}
+set min_output {}
 set pin ""
 set check ""
 set table ""
 set patched 0
-set output {}
-foreach line $lines {
+foreach line $lines(high) low_line $lines(low) {
   if { [regexp {^\s*pin\("(.*)"\)\s*\{} $line -> pin] } {
     set check ""
   } elseif { [regexp {^\s*timing_type\s*:\s*(\S+);} $line -> timing_type] } {
@@ -244,43 +306,79 @@ foreach line $lines {
       setup_rising { list max }
       hold_rising { list min }
       rising_edge { list delay }
+      min_clock_tree_path { list insertion_min }
+      max_clock_tree_path { list insertion_max }
       default { list }
     }]
   } elseif { [regexp {^\s*(rise|fall)_constraint\(} $line -> table] } {
   } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> table] } {
   } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
     set table ""
-  } elseif { $check eq "delay" && $table ne "" && [regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $line -> head values tail] } {
-    set with [dict get $derated_outputs $pin $table]
-    set without [dict get $underated_outputs $pin $table]
-    if { $with eq "INF" || $without eq "INF" } {
+  }
+  set is_values [regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $line -> head values tail]
+  if { $line ne $low_line && !$is_values } {
+    error "views: the models at the two ends differ outside a table: '$line' and '$low_line'"
+  }
+  if { $is_values && $check eq "delay" && $table ne "" } {
+    regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $low_line -> low_head low_values low_tail
+    set with [dict get $derated_outputs(high) $pin $table]
+    set without [dict get $underated_outputs(high) $pin $table]
+    set earliest [dict get $derated_arrivals(low) $pin $table min]
+    set latest [dict get $underated_arrivals(low) $pin $table max]
+    if { "INF" in [list $with $without $earliest $latest] } {
       error "views: $pin has a clock-to-output arc in the model but no $table path in the block"
     }
     set share [expr {$without - $with}]
-    set shifted [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $share}] }]
-    set line "$head[join $shifted ,]$tail"
+    set greatest [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $share}] }]
+    set least [lmap value [split $low_values ,] { format %.5f [expr {[string trim $value] + $earliest - $latest}] }]
+    lappend output "$head[join $greatest ,]$tail"
+    lappend min_output "$head[join $least ,]$tail"
     incr patched
-  } elseif { $check in {max min} && [regexp {^(\s*values\(")([-0-9.e]+)("\);.*)$} $line -> head value tail] } {
-    if { ![dict exists $derated $pin $table $check] } {
+    continue
+  } elseif { $is_values && $check in {max min} } {
+    # Setup arcs from the fast end of the range, hold arcs from the slow end
+    set end [expr {$check eq "max" ? "low" : "high"}]
+    if { ![regexp {^(\s*values\(")([-0-9.e]+)("\);.*)$} [expr {$end eq "low" ? $low_line : $line}] -> head value tail] } {
+      error "views: the $check check on $pin is not a scalar"
+    }
+    if { ![dict exists $derated($end) $pin $table $check] } {
       error "views: the model has a $check check on $pin that the block's timing does not show"
     }
-    set with [dict get $derated $pin $table $check]
-    set without [dict get $underated $pin $table $check]
+    set with [dict get $derated($end) $pin $table $check]
+    set without [dict get $underated($end) $pin $table $check]
     if { $with eq "INF" || $without eq "INF" } {
       error "views: $pin has a $check check in the model but no $table path in the block"
     }
-    set clock [dict get $derated $pin clock]
-    if { ![dict exists $reference_shares $clock] } {
+    set clock [dict get $derated($end) $pin clock]
+    if { ![dict exists $reference_shares($end) $clock] } {
       error "views: $pin has its budget on $clock, which has no reference register"
     }
-    set share [expr {$without - $with - [dict get $reference_shares $clock $check]}]
+    set share [expr {$without - $with - [dict get $reference_shares($end) $clock $check]}]
     set line [format "%s%.5f%s" $head [expr {$value + $share}] $tail]
     incr patched
+  } elseif { $is_values && $check eq "insertion_min" } {
+    # The least insertion where the clock is fastest
+    set line $low_line
+  } elseif { $is_values && $check eq "delay" } {
+    # Output transitions: the slow end's in the greatest model, the fast end's in the least
+    lappend output $line
+    lappend min_output $low_line
+    continue
+  } elseif { [regexp {^library\s*\(\s*nfu_[a-z]+\s*\)(.*)$} $line -> tail] } {
+    lappend output $line
+    lappend min_output "library (nfu_${corner}_min)$tail"
+    continue
   }
   lappend output $line
+  lappend min_output $line
+}
+if { [lsearch -regexp $min_output "^library \\(nfu_${corner}_min\\)"] < 0 } {
+  error "views: the model written by write_timing_model has no library line to rename"
 }
 set stream [open $model_file w]
 puts -nonewline $stream [join $output "\n"]
 close $stream
-file delete $model_file.underated
-puts "views: wrote nfu_$corner.spef and nfu_$corner.lib, $patched values with the derate share added"
+set stream [open $min_model_file w]
+puts -nonewline $stream [join $min_output "\n"]
+close $stream
+puts "views: wrote nfu_$corner.spef, nfu_$corner.lib and nfu_${corner}_min.lib, $patched values with the derate share added"

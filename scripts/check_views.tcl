@@ -87,9 +87,20 @@ if { $part eq "top" } {
   foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
-  if { [catch { read_liberty $views_dir/nfu_$corner.lib } message] } {
-    puts "check_views: nfu_$corner.lib does not load: $message"
-    exit 1
+  # The greatest model for setup and the least model for hold, as a top reads them.
+  # Without the least model the greatest one serves both, as a top would have read views
+  # that carry one model a corner.
+  set min_model $views_dir/nfu_${corner}_min.lib
+  if { [file exists $min_model] } {
+    set models [list -max $views_dir/nfu_$corner.lib -min $min_model]
+  } else {
+    set models [list {} $views_dir/nfu_$corner.lib]
+  }
+  foreach {flag model} $models {
+    if { [catch { read_liberty {*}$flag $model } message] } {
+      puts "check_views: [file tail $model] does not load: $message"
+      exit 1
+    }
   }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -304,7 +315,7 @@ note "Views in $views_dir"
 set start [clock milliseconds]
 set views {nfu.gds nfu.lef nfu.v nfu_func.sdc nfu_pins.csv}
 foreach corner $corners {
-  lappend views nfu_$corner.lib nfu_$corner.spef
+  lappend views nfu_$corner.lib nfu_${corner}_min.lib nfu_$corner.spef
 }
 set missing {}
 foreach view $views {
@@ -477,6 +488,7 @@ foreach corner $corners {
   set lost {}
   set untimed {}
   set optimism {}
+  set hold_optimism {}
   foreach group {inputs outputs} {
     set block_ports [dict get $block $group]
     set top_ports [dict get $top $group]
@@ -494,6 +506,9 @@ foreach corner $corners {
       }
       if { $top_setup ne "INF" && $block_setup ne "INF" } {
         lappend optimism [list [expr {$top_setup - $block_setup}] $name]
+      }
+      if { $top_hold ne "INF" && $block_hold ne "INF" } {
+        lappend hold_optimism [list [expr {$top_hold - $block_hold}] $name $group]
       }
     }
   }
@@ -538,6 +553,27 @@ foreach corner $corners {
   verdict [expr {$group_optimism <= $optimism_limit}] optimism_$corner \
     [format "model setup slack at most %.1f ps above the block's, worst group %+.2f ps" \
        $optimism_limit $group_optimism]
+
+  # Compare hold port by port: the model's hold slack at an input or an output may read
+  # at most the limit above the block's own
+  set over {}
+  foreach group {inputs outputs} {
+    set ranked [lsort -real -decreasing -index 0 [lsearch -all -inline -index 2 $hold_optimism $group]]
+    set single [lindex $ranked 0]
+    if { [llength $single] } {
+      note [format "INFO  %-22s most optimistic %s port %s, %+.2f ps, over %d ports" hold_$corner \
+              [string range $group 0 end-1] [lindex $single 1] [lindex $single 0] [llength $ranked]]
+    }
+    foreach entry $ranked {
+      if { [lindex $entry 0] > $optimism_limit } {
+        lappend over [format "%s %+.2f" [lindex $entry 1] [lindex $entry 0]]
+      }
+    }
+  }
+  verdict [expr {[llength $hold_optimism] > 0 && ![llength $over]}] hold_$corner \
+    [expr {[llength $hold_optimism] == 0 ? "no port has hold slack in both the block and the model" :
+           [llength $over] ? "[llength $over] ports read more than $optimism_limit ps above the block's hold slack: [join [lrange $over 0 5] {; }]" :
+           [format "model hold slack at most %.1f ps above the block's at each of %d ports" $optimism_limit [llength $hold_optimism]]}]
 }
 timed total_time $check_start
 
@@ -545,8 +581,7 @@ timed total_time $check_start
 set stream [open $build_dir/reports/views_check.rpt w]
 puts $stream "View check of nfu\n"
 puts $stream [join $report \n]
-puts $stream "\nNot checked: the GDS beyond its header, nfu_func.sdc beyond its presence, and hold,
-which is reported without a limit."
+puts $stream "\nNot checked: the GDS beyond its header, and nfu_func.sdc beyond its presence."
 puts $stream "\n[expr {$failures ? "$failures checks failed" : "Every check passed"}]"
 close $stream
 if { $failures } {
