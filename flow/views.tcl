@@ -137,7 +137,9 @@ read_sdc constraints/func.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-set_drive 0 [all_inputs]
+# The clock ports get a transition at each end of their range below; a drive of 0 would
+# hold them at an ideal edge, since OpenSTA keeps it over a later transition
+set_drive 0 [all_inputs -no_clocks]
 report_worst_slack -max
 report_worst_slack -min
 if { $corner eq "slow" } {
