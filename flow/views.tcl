@@ -230,16 +230,16 @@ proc reference_arrivals {} {
 # that register's derated arrival. Each clock-to-output arc gets its output's whole
 # difference, so the outputs read a few picoseconds pessimistic at a derating top.
 #
-# The model's arcs are scalar in the clock's transition, and the clock port's transition
-# moves the tree's insertion: with an ideal clock edge the model's hold arcs read up to
-# 7.7 ps optimistic against the block's timing with a BUFx4 on the port (release 1.0).
-# So the block is timed at each end of the clock-port slew range that it is built for
-# (specification, Clocks): the setup arcs and the least clock-to-output delays are taken
-# where the clock is fastest, and the hold arcs and the greatest clock-to-output delays
-# where it is slowest, so that the model reads no better than the block anywhere in the range.
+# write_timing_model's arcs are scalar in the clock's transition, and the clock port's
+# transition moves the tree's insertion: with an ideal clock edge the model's hold arcs
+# read up to 7.7 ps optimistic against the block's timing with a BUFx4 on the port
+# (release 1.0). So the block is timed with an ideal edge and at each end of the
+# clock-port slew range that it is built for (specification, Clocks), and the models
+# below are built from the three.
 set clock_ports [get_ports {clk cfg_clk}]
 lassign [dict get $clock_port_slew_range $corner] slew(low) slew(high)
-set ends {low high}
+set slew(ideal) 0
+set ends {ideal low high}
 proc set_clock_slew { end } {
   set_input_transition $::slew($end) $::clock_ports
   set measured [get_property [get_ports clk] slew_max_rise]
@@ -284,25 +284,99 @@ foreach end $ends {
   file delete $model_file.$end
 }
 puts "views: derate share measured on [dict size $derated(low)] inputs and [dict size $derated_outputs(low)] outputs"
-if { [llength $lines(low)] != [llength $lines(high)] } {
-  error "views: the models at the two ends have [llength $lines(low)] and [llength $lines(high)] lines"
+if { [llength $lines(low)] != [llength $lines(high)] || [llength $lines(ideal)] != [llength $lines(high)] } {
+  error "views: the models at the ends have [llength $lines(ideal)], [llength $lines(low)] and [llength $lines(high)] lines"
 }
 
 # Build the greatest model, for setup, and the least model, for hold (read_liberty -min),
-# from the two ends, with the derate share added to each check and clock-to-output arc.
-# write_timing_model gives each output one arc at its greatest underated delay, so the
-# least model moves each arc by the earliest derated arrival less the latest underated
-# one; its check arcs are those of the greatest model.
+# from the two ends. Each hold arc becomes a table over the clock's transition, and each
+# clock-to-output arc a table over the clock's transition and the output load, with the
+# two ends as its rows, so that a top reads each arc at the transition that it delivers.
+# Setup arcs stay scalar, taken with an ideal clock edge at the port: with tables over
+# the range, the small top of check-views read the inputs' setup 9.7 ps (SS) and 5.7 ps
+# (FF) above the block's own timing with the BUFx4 of the constraints on the release 1.0
+# layout, for a cause not found, and with the ideal edge -0.3 and +1.7 ps.
+# Each value gets its derate share, measured at its own end. write_timing_model gives each
+# output one arc at its greatest underated delay, so the least model moves each row by
+# the earliest derated arrival less the latest underated one at that end; its check arcs
+# are those of the greatest model.
 set min_model_file $views_dir/nfu_${corner}_min.lib
+set slew_index [format {"%.5f, %.5f"} $slew(low) $slew(high)]
+
+# The share to add to a check or clock-to-output value at one end
+proc share_of { end kind pin table } {
+  if { $kind eq "delay" } {
+    set with [dict get $::derated_outputs($end) $pin $table]
+    set without [dict get $::underated_outputs($end) $pin $table]
+    if { $with eq "INF" || $without eq "INF" } {
+      error "views: $pin has a clock-to-output arc in the model but no $table path in the block"
+    }
+    return [expr {$without - $with}]
+  }
+  if { $kind eq "least" } {
+    set earliest [dict get $::derated_arrivals($end) $pin $table min]
+    set latest [dict get $::underated_arrivals($end) $pin $table max]
+    if { $earliest eq "INF" || $latest eq "INF" } {
+      error "views: $pin has a clock-to-output arc in the model but no $table arrival in the block"
+    }
+    return [expr {$earliest - $latest}]
+  }
+  if { ![dict exists $::derated($end) $pin $table $kind] } {
+    error "views: the model has a $kind check on $pin that the block's timing does not show"
+  }
+  set with [dict get $::derated($end) $pin $table $kind]
+  set without [dict get $::underated($end) $pin $table $kind]
+  if { $with eq "INF" || $without eq "INF" } {
+    error "views: $pin has a $kind check in the model but no $table path in the block"
+  }
+  set clock [dict get $::derated($end) $pin clock]
+  if { ![dict exists $::reference_shares($end) $clock] } {
+    error "views: $pin has its budget on $clock, which has no reference register"
+  }
+  return [expr {$without - $with - [dict get $::reference_shares($end) $clock $kind]}]
+}
+proc shifted { values share } {
+  return [join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $share}] }] ", "]
+}
+
 set output {}
 set min_output {}
 set pin ""
 set check ""
 set table ""
+set kind ""
 set patched 0
-foreach line $lines(high) low_line $lines(low) {
+set templates_written 0
+foreach line $lines(high) low_line $lines(low) ideal_line $lines(ideal) {
+  set is_values [regexp {^(\s*)values\("([-0-9.e, ]+)"\);\s*$} $line -> indent values]
+  if { ($line ne $low_line || $line ne $ideal_line) && !$is_values } {
+    error "views: the models at the ends differ outside a table: '$line', '$low_line' and '$ideal_line'"
+  }
+  if { $is_values } {
+    regexp {^\s*values\("([-0-9.e, ]+)"\);\s*$} $low_line -> low_values
+    regexp {^\s*values\("([-0-9.e, ]+)"\);\s*$} $ideal_line -> ideal_values
+  }
+  if { !$templates_written && [regexp {^(\s*)lu_table_template\(} $line -> indent] } {
+    # Templates over the clock's transition, ahead of those of write_timing_model
+    set loads [lindex [regexp -inline {index_1\("([^"]*)"\)} [join [lrange $lines(high) [lsearch -exact $lines(high) $line] end] "\n"]] 1]
+    set templates [list \
+      "${indent}lu_table_template(nfu_clock_check) \{" \
+      "${indent}  variable_1 : related_pin_transition;" \
+      "${indent}  index_1($slew_index);" \
+      "${indent}\}" \
+      "${indent}lu_table_template(nfu_clock_load) \{" \
+      "${indent}  variable_1 : input_net_transition;" \
+      "${indent}  variable_2 : total_output_net_capacitance;" \
+      "${indent}  index_1($slew_index);" \
+      "${indent}  index_2(\"$loads\");" \
+      "${indent}\}"]
+    lappend output {*}$templates
+    lappend min_output {*}$templates
+    set templates_written 1
+  }
   if { [regexp {^\s*pin\("(.*)"\)\s*\{} $line -> pin] } {
     set check ""
+    set kind ""
   } elseif { [regexp {^\s*timing_type\s*:\s*(\S+);} $line -> timing_type] } {
     set check [switch $timing_type {
       setup_rising { list max }
@@ -312,60 +386,62 @@ foreach line $lines(high) low_line $lines(low) {
       max_clock_tree_path { list insertion_max }
       default { list }
     }]
-  } elseif { [regexp {^\s*(rise|fall)_constraint\(} $line -> table] } {
-  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> table] } {
-  } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
-    set table ""
-  }
-  set is_values [regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $line -> head values tail]
-  if { $line ne $low_line && !$is_values } {
-    error "views: the models at the two ends differ outside a table: '$line' and '$low_line'"
-  }
-  if { $is_values && $check eq "delay" && $table ne "" } {
-    regexp {^(\s*values\(")([-0-9.e, ]+)("\);.*)$} $low_line -> low_head low_values low_tail
-    set with [dict get $derated_outputs(high) $pin $table]
-    set without [dict get $underated_outputs(high) $pin $table]
-    set earliest [dict get $derated_arrivals(low) $pin $table min]
-    set latest [dict get $underated_arrivals(low) $pin $table max]
-    if { "INF" in [list $with $without $earliest $latest] } {
-      error "views: $pin has a clock-to-output arc in the model but no $table path in the block"
-    }
-    set share [expr {$without - $with}]
-    set greatest [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $share}] }]
-    set least [lmap value [split $low_values ,] { format %.5f [expr {[string trim $value] + $earliest - $latest}] }]
-    lappend output "$head[join $greatest ,]$tail"
-    lappend min_output "$head[join $least ,]$tail"
-    incr patched
-    continue
-  } elseif { $is_values && $check in {max min} } {
-    # Setup arcs from the fast end of the range, hold arcs from the slow end
-    set end [expr {$check eq "max" ? "low" : "high"}]
-    if { ![regexp {^(\s*values\(")([-0-9.e]+)("\);.*)$} [expr {$end eq "low" ? $low_line : $line}] -> head value tail] } {
-      error "views: the $check check on $pin is not a scalar"
-    }
-    if { ![dict exists $derated($end) $pin $table $check] } {
-      error "views: the model has a $check check on $pin that the block's timing does not show"
-    }
-    set with [dict get $derated($end) $pin $table $check]
-    set without [dict get $underated($end) $pin $table $check]
-    if { $with eq "INF" || $without eq "INF" } {
-      error "views: $pin has a $check check in the model but no $table path in the block"
-    }
-    set clock [dict get $derated($end) $pin clock]
-    if { ![dict exists $reference_shares($end) $clock] } {
-      error "views: $pin has its budget on $clock, which has no reference register"
-    }
-    set share [expr {$without - $with - [dict get $reference_shares($end) $clock $check]}]
-    set line [format "%s%.5f%s" $head [expr {$value + $share}] $tail]
-    incr patched
-  } elseif { $is_values && $check eq "insertion_min" } {
-    # The least insertion where the clock is fastest
-    set line $low_line
-  } elseif { $is_values && $check eq "delay" } {
-    # Output transitions: the slow end's in the greatest model, the fast end's in the least
+  } elseif { $check eq "max" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> table] } {
+    set kind check
+  } elseif { $check eq "min" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent table tail] } {
+    set kind check
+    set line "${indent}${table}_constraint(nfu_clock_check)$tail"
     lappend output $line
-    lappend min_output $low_line
+    lappend min_output $line
+    lappend output "$indent  index_1($slew_index);"
+    lappend min_output "$indent  index_1($slew_index);"
     continue
+  } elseif { $check eq "delay" && [regexp {^(\s*)(cell|rise|fall)_(rise|fall|transition)\(\w+\)(.*)$} $line -> indent first second tail] } {
+    set kind [expr {$first eq "cell" ? "delay" : "transition"}]
+    set table [expr {$first eq "cell" ? $second : $first}]
+    set line "${indent}${first}_${second}(nfu_clock_load)$tail"
+    lappend output $line
+    lappend min_output $line
+    continue
+  } elseif { $check eq "delay" && $kind ne "" && [regexp {^(\s*)index_1\(("[^"]*")\);\s*$} $line -> indent loads] } {
+    foreach list {output min_output} {
+      lappend $list "${indent}index_1($slew_index);" "${indent}index_2($loads);"
+    }
+    continue
+  }
+
+  if { $is_values && $check eq "max" && $kind eq "check" } {
+    # Setup arcs with an ideal clock edge at the port, below the range's fast end
+    set line "${indent}values(\"[shifted $ideal_values [share_of ideal max $pin $table]]\");"
+    lappend output $line
+    lappend min_output $line
+    incr patched
+    continue
+  } elseif { $is_values && $check eq "min" && $kind eq "check" } {
+    set low_value [shifted $low_values [share_of low $check $pin $table]]
+    set high_value [shifted $values [share_of high $check $pin $table]]
+    set line "${indent}values(\"$low_value, $high_value\");"
+    lappend output $line
+    lappend min_output $line
+    incr patched 2
+    continue
+  } elseif { $is_values && $check eq "delay" && $kind eq "delay" } {
+    lappend output "${indent}values(\"[shifted $low_values [share_of low delay $pin $table]]\", \\" \
+                   "${indent}       \"[shifted $values [share_of high delay $pin $table]]\");"
+    lappend min_output "${indent}values(\"[shifted $low_values [share_of low least $pin $table]]\", \\" \
+                       "${indent}       \"[shifted $values [share_of high least $pin $table]]\");"
+    incr patched 2
+    continue
+  } elseif { $is_values && $check eq "delay" && $kind eq "transition" } {
+    set line "${indent}values(\"[shifted $low_values 0]\", \\"
+    lappend output $line "${indent}       \"[shifted $values 0]\");"
+    lappend min_output $line "${indent}       \"[shifted $values 0]\");"
+    continue
+  } elseif { $is_values && $check eq "insertion_min" } {
+    # The least insertion where the clock is fastest, the greatest where it is slowest
+    set line $low_line
+  } elseif { $is_values && $check ne "insertion_max" && $line ne $low_line } {
+    error "views: a table of $pin outside the known arcs differs between the two ends: '$line'"
   } elseif { [regexp {^library\s*\(\s*nfu_[a-z]+\s*\)(.*)$} $line -> tail] } {
     lappend output $line
     lappend min_output "library (nfu_${corner}_min)$tail"
@@ -373,6 +449,9 @@ foreach line $lines(high) low_line $lines(low) {
   }
   lappend output $line
   lappend min_output $line
+}
+if { !$templates_written } {
+  error "views: the model written by write_timing_model has no table template to follow"
 }
 if { [lsearch -regexp $min_output "^library \\(nfu_${corner}_min\\)"] < 0 } {
   error "views: the model written by write_timing_model has no library line to rename"
