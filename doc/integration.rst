@@ -29,7 +29,12 @@ Views
    * - ``nfu_slow.lib``, ``nfu_fast.lib``
      - Timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
        each written in a session of its own with that corner's cells and
-       parasitics alone
+       parasitics alone, with the greatest clock-to-output delays: read them
+       for setup (``read_liberty -max``)
+   * - ``nfu_slow_min.lib``, ``nfu_fast_min.lib``
+     - The same models with the least clock-to-output delays: read them for
+       hold (``read_liberty -min``). Their check arcs equal those of the
+       greatest models.
    * - ``nfu.v``
      - Final netlist without fill and tap cells
    * - ``nfu_slow.spef``, ``nfu_fast.spef``
@@ -41,14 +46,24 @@ Views
      - Every signal pin with its direction, edge, layer and position, in the
        order that the floorplan's pin script placed them
 
+Read each corner's two models in one timing session, the greatest for the
+late and the least for the early analysis, for example in OpenSTA::
+
+    read_liberty -max nfu_slow.lib
+    read_liberty -min nfu_slow_min.lib
+
+A reader that takes one library a corner should take the greatest model for
+setup and the least for hold, in two runs.
+
 ``make check-views`` reads the LEF in OpenROAD and checks every signal pin
 against the pin list (edge, place, layer and direction) and the ``VDD`` and
-``VSS`` pins for M9. It then loads each Liberty model in OpenSTA, in a small
-top that sets the specification's port budgets around the macro, and compares
-the slack of each port with the block's own timing on that corner's SPEF. The
-model's worst setup slack of the inputs and of the outputs may be at most 5 ps
-above the block's. The check reads the GDS no further than its header, and it
-reports hold without a limit.
+``VSS`` pins for M9. It then loads each corner's two models in OpenSTA as
+above, in a small top that sets the specification's port budgets around the
+macro, and compares the slack of each port with the block's own timing on
+that corner's SPEF. The model's worst setup slack of the inputs and of the
+outputs may be at most 5 ps above the block's, and its hold slack at each
+input and each output at most 5 ps above the block's at that port. The check
+reads the GDS no further than its header.
 
 Keep in mind what the views rest on:
 
@@ -64,11 +79,26 @@ Keep in mind what the views rest on:
   whole share. Apply your own derates at the top as usual. A top that derates
   the clock-to-output arcs counts part of their share twice, so the outputs'
   setup slack reads a few picoseconds worse than the block's own.
-- Each output has one clock-to-output arc, at its greatest delay, so a hold
-  check at the top against an output reads more slack than the block has,
-  by up to 164 ps at SS and 95 ps at FF on ``m_axis_tdata`` in run 12. Hold at
-  the outputs rests on the block meeting its 0 ps minimum output budget,
-  which ``signoff`` checks in the block's own timing.
+- ``write_timing_model`` gives each output one clock-to-output arc, at its
+  greatest delay, which read up to 164 ps (SS) and 95 ps (FF) too much hold
+  slack at the outputs in release 1.0. The least model moves each arc by the
+  earliest derated arrival at that output less the latest underated one. A
+  top that derates these arcs as well reads the outputs' hold a few
+  picoseconds pessimistic.
+- The clock port's transition moves the insertion delay of the tree, by
+  about 20 ps at SS across the range. ``write_timing_model`` writes scalar
+  check arcs and clock-to-output arcs over the load alone, so the block is
+  timed at both ends of the clock-port slew range of the specification
+  (section *Clock-port slew range and margins*) and with an ideal clock edge.
+  Each hold arc is a table over the clock's transition
+  (``related_pin_transition``) and each clock-to-output arc a table over the
+  clock's transition and the load, with the two ends as their points, so a
+  top reads them at the transition that it delivers; outside the range it
+  extrapolates, which the block was not built for. The setup arcs are scalar,
+  taken with the ideal edge, which gives the earliest capture. Tables over
+  the range read the inputs' setup up to 9.7 ps above the block's own timing
+  in the small top of ``make check-views`` on the release 1.0 layout, for a
+  cause that was not found, so they are not used for setup.
 - The timing models are written without a driving cell on the inputs, so
   that your own drivers are timed at the top and not counted twice.
 - The models give the least and the greatest clock arrival at the macro's
@@ -119,6 +149,14 @@ Clocks and port budgets
    * - ``cfg_clk``
      - 200 MHz (5 ns), asynchronous to ``clk``
      - 100 MHz
+
+Deliver ``clk`` and ``cfg_clk`` at the macro's pins with a transition within
+the range that the block is built for: 15 to 88 ps at SS, 10 to 60 ps at TT
+and 8 to 46 ps at FF. The block meets its limits at both ends of the range
+with margins of its own, at least 5 ps of setup at SS and 3 ps of hold at
+every corner with the constraints as written; both are derived in
+*Specification*, section *Clock-port slew range and margins*, and measured
+by ``make slew-margin``.
 
 The macro was timed with 27 ps of setup and 8 ps of hold uncertainty, 5%
 on-chip variation, a BUFx4 driving every input and 5 fF on every output. The

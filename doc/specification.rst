@@ -301,6 +301,75 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 on-chip variation on cells and nets and 10% on the memories. Setup is signed
 off at SS (0.63 V, 100 C) and hold at SS and FF.
 
+Clock-port slew range and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints drive ``clk`` and ``cfg_clk`` from a BUFx4, while the chip's
+own tree delivers the clock. The block is built for a transition at its clock
+ports anywhere in this range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - Low end
+     - High end
+     - BUFx4 of the constraints, release 1.0 layout
+   * - SS
+     - 15 ps
+     - 88 ps
+     - 51.7 ps
+   * - TT
+     - 10 ps
+     - 60 ps
+     - 35.0 ps
+   * - FF
+     - 8 ps
+     - 46 ps
+     - 25.8 ps
+
+The high end is the clock-pin slew limit of 60 ps at TT that the block's own
+registers are held to, taken as what the chip's tree delivers at the block's
+clock ports at worst. It is carried
+to SS and FF by the output transition of a BUFx12_ASAP7_75t_L at the load
+where that gives 60 ps at TT (about 77 fF): 88 ps at SS and 46 ps at FF. The
+low end is a BUFx12_ASAP7_75t_L at the smallest load of its table (5.76 fF):
+15.1, 10.5 and 8.3 ps, rounded.
+
+The block keeps margins of its own over the limits: at least 5 ps of setup
+slack at SS and 3 ps of hold slack at SS, TT and FF, in both modes, with the
+constraints as written, and no negative slack with either end of the range
+at the clock ports. They are derived from two terms and a reserve.
+
+- The range. Every register, and the register that each port budget counts
+  from, lies below the first buffer of the tree, so a change of the port's
+  transition moves them together, and what reaches a slack is the part that
+  the early and late derates treat apart. On the release 1.0 layout the two
+  ends moved the worst setup slack at SS by +4.7 and +1.5 ps, and the worst
+  hold slack by 0 ps at SS, +2.5 and +0.7 ps at TT and +1.2 and -0.05 ps at
+  FF, against the BUFx4 of the constraints. The one loss is 0.05 ps.
+- The spread from build to build. Two builds of release 1.0's inputs ended
+  1.5 ps apart in setup and in hold, since synthesis did not repeat. With the
+  build made repeatable this term is the spread between two builds of one
+  commit, which the run records give.
+- A reserve of 4 ps of setup and 2 ps of hold for the chip's own timing of
+  the block, which the project cannot run: a flat timing at the chip, with
+  its own parasitic reduction at the ports and its own derates on the
+  block's paths, reads the block's slacks apart from its own timing.
+
+The two measured terms take under 1 ps of either margin. The flow repairs to
+the margins and 3 ps more in its last stage, since the reroute after the
+repair moves the slacks by a few picoseconds. ``make slew-margin`` times the
+final layout at both ends of the range and with the constraints as written,
+in both modes at SS, TT and FF, and fails where a margin or a slack is short.
+
+The timing models are written for the same range: each hold arc and each
+clock-to-output arc is a table over the clock's transition with the two ends
+as its points, so that a top reads them at the transition that it delivers.
+The setup arcs are taken with an ideal clock edge, which lies below the
+range's fast end and gives the earliest capture.
+
 Clock gates, synchronizers and memories are instantiated only through their
 wrappers (``clock_gate``, ``sync_2ff`` and the two memory wrappers). Every
 clock gate's test enable is ``scan_en``. Gate enables are registers at each

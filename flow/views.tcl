@@ -256,10 +256,11 @@ foreach end $ends {
   set derated_references($end) [reference_arrivals]
 }
 
-# Write the model of this corner at each end, without derates.
-# The parasitics are read again before each, since OpenSTA keeps the nets reduced with
-# the 5 fF port load of the timing above, and the model, which drops that load, then
-# counted it twice into every output arc (12 to 16 ps at SS).
+# Measure each end without derates, then write the model of this corner at each end.
+# The parasitics are read again before each model, since OpenSTA keeps the nets reduced
+# with the 5 fF port load of the timing above, and the model, which drops that load, then
+# counted it twice into every output arc (12 to 16 ps at SS). Every measurement comes
+# before the first such read: one taken after it read the outputs 14 ps early at SS.
 unset_timing_derate
 set model_file $views_dir/nfu_$corner.lib
 foreach end $ends {
@@ -276,6 +277,9 @@ foreach end $ends {
     puts [format "views: at the %s end the derates move the %s reference %.2f ps late and %.2f ps early" \
             $end $clock $late $early]
   }
+}
+foreach end $ends {
+  set_clock_slew $end
   read_spef $views_dir/nfu_$corner.spef
   write_timing_model -library_name nfu_$corner $model_file.$end
   set stream [open $model_file.$end]

@@ -94,8 +94,9 @@ placement.
 | `make cts`, `make grt` | clock tree with timing repair, then global route with repair on its parasitics |
 | `make route`, `make eco` | detailed route, then the timing ECO on the extracted routes |
 | `make final`, `make gds` | fill, `final.odb`, `final.def` and the netlist, then `final.gds` |
-| `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF each on its own SPEF, netlist, SPEF, SDC, pin order |
-| `make check-views` | reads the LEF back in OpenROAD and each Liberty model in a small top, and compares the model's port slacks with the block's |
+| `make views` | hand-off views in `build/nfu/views/`: GDS, LEF, Liberty at SS and FF each on its own SPEF (greatest and least clock-to-output models), netlist, SPEF, SDC, pin order |
+| `make check-views` | reads the LEF back in OpenROAD and each corner's models in a small top, and compares the model's setup slack by port group and hold slack port by port with the block's |
+| `make slew-margin` | times the final layout with each end of the clock-port slew range at the clock ports, in both modes at SS, TT and FF, against the block's own margins |
 | `make signoff` | every result from a clean checkout, the whole sign-off run and the project's own checks on the final layout (use `make -k signoff` to see every miss) |
 | `make check-final`, `make power-ratios` | floorplan, SLVT, gating and scan checks on `final.odb`, and the power ratios |
 | `make clock-spread` | clock arrival spread by gated branch, scan hops across branches and the hold buffer count, on `6_cts.odb` |
@@ -107,12 +108,20 @@ placement.
 | `make limb` | the whole-limb run outside CI, which prints the limb time |
 | `make model-test`, `make vectors` | model tests, and the vectors in `tests/cases/` |
 
-Each stage reruns only when the content of its inputs changes. The layout
-stages repeat exactly at their pinned threads (four, and eight for detailed
-routing and the ECO). Synthesis does not: two syntheses of one commit gave
-netlists with the same cell counts but different nets, so a rebuild from
-synthesis lands a few picoseconds and some hold buffers away from the
-recorded run. `build/` may be a link to a cache folder.
+Each stage reruns only when the content of its inputs changes, and every
+stage repeats exactly at its pinned threads (four, and eight for detailed
+routing and the ECO). Up to release 1.0 synthesis did not: Yosys's
+`rename -wire`, which names each flop after its output, left each module's
+wires in an order that changed from run to run. Written out with
+`write_rtlil`, two runs' designs were identical before that pass and held the
+same objects in a different order after it, and ABC and the enumerated names
+follow that order, so two syntheses of one commit gave the same cell counts
+and different nets. `flow/synth.tcl` now sorts each module's wires and cells
+by name (`write_rtlil -sort`) after that pass, before ABC, before the
+enumeration and before writing the netlist. Four syntheses from empty
+folders then gave one netlist, with `read_slang` at one thread and at four,
+and the layout stages from one netlist gave byte-identical databases through
+the clock tree. REPEAT_PLACEHOLDER `build/` may be a link to a cache folder.
 
 ## Contents
 
