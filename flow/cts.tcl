@@ -202,7 +202,8 @@ for {set round 0} {$round < 3} {incr round} {
 unset -nocomplain path
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: from one database it mirrored 16,957 cells in one run and 16,956
+# in another, so builds of one commit did not repeat
 check_placement -verbose
 estimate_parasitics -placement
 set cells_after [llength [$block getInsts]]

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, which did not repeat from one database after the clock tree
 check_placement -verbose
 estimate_parasitics -placement
 
