@@ -4,7 +4,7 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
 eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
 the final netlist, the parasitics, the functional constraints and its pin
-list. Release 1.0 (commit 4fa76ea) is signed off. Its measured figures and
+list. Release 1.1 (commit d109efc) is signed off. Its measured figures and
 open items are listed at the end, under *Results* and *Open items*.
 
 Views
@@ -86,19 +86,23 @@ Keep in mind what the views rest on:
   top that derates these arcs as well reads the outputs' hold a few
   picoseconds pessimistic.
 - The clock port's transition moves the insertion delay of the tree, by
-  about 20 ps at SS across the range. ``write_timing_model`` writes scalar
-  check arcs and clock-to-output arcs over the load alone, so the block is
-  timed at both ends of the clock-port slew range of the specification
-  (section *Clock-port slew range and margins*) and with an ideal clock edge.
-  Each hold arc is a table over the clock's transition
-  (``related_pin_transition``) and each clock-to-output arc a table over the
-  clock's transition and the load, with the two ends as their points, so a
-  top reads them at the transition that it delivers; outside the range it
-  extrapolates, which the block was not built for. The setup arcs are scalar,
-  taken with the ideal edge, which gives the earliest capture. Tables over
-  the range read the inputs' setup up to 9.7 ps above the block's own timing
-  in the small top of ``make check-views`` on the release 1.0 layout, for a
-  cause that was not found, so they are not used for setup.
+  about 20 ps at SS across the range, and ``write_timing_model`` writes
+  scalar check arcs and clock-to-output arcs over the load alone. The release
+  1.1 models are therefore taken at the ends of the clock-port slew range of
+  the specification (section *Clock-port slew range and margins*): setup arcs
+  and least clock-to-output delays with the clock at the range's fast end,
+  hold arcs and greatest delays at its slow end, so that within the range
+  they read no more slack than the block has. Inside the range they read
+  pessimistic; in the small top of ``make check-views`` (a BUFx4 on the
+  clock, about 47 ps at SS) run 14 read the worst output setup slack
+  42.0 ps (SS) and 24.3 ps (FF) below the block's, and the hold slack of
+  every input at least 13.8 ps (SS) and 7.1 ps (FF) below. The inputs' worst
+  setup slack read 4.6 ps (SS) and 3.7 ps (FF) above the block's, within the
+  check's 5 ps. Commits after the release
+  write the hold and clock-to-output arcs as tables over the clock's
+  transition and the setup arcs with an ideal clock edge, which read within
+  1.7 ps of the block's hold and setup on release 1.0's layout; those models
+  are not yet released.
 - The timing models are written without a driving cell on the inputs, so
   that your own drivers are timed at the top and not counted twice.
 - The models give the least and the greatest clock arrival at the macro's
@@ -290,10 +294,10 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are from run 12, the build
-of release 1.0 from an empty folder, described in the run record *Runs 10 to
-13: the builds to release 1.0*. Timing is on the extracted parasitics with the
-built clock tree.
+The figures below, and those under *Open items*, are from run 14, the build
+of release 1.1 from an empty folder, described in the run record *Runs 14 to
+17: release 1.1*. Timing is on the extracted parasitics with the built clock
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -301,40 +305,43 @@ built clock tree.
 
    * - Figure
      - Limit
-     - Run 12
+     - Run 14
    * - Worst setup slack, SS, both modes
-     - no negative slack
-     - +3.4 ps
+     - no negative slack; 5 ps of the block's own margin
+     - +10.1 ps (``func``)
    * - Worst hold slack, SS, TT and FF, both modes
+     - no negative slack; 3 ps of the block's own margin
+     - +6.4 ps (FF)
+   * - Worst slack with either end of the clock-port slew range
      - no negative slack
-     - +2.7 ps (FF)
+     - setup +10.7 ps (SS), hold +6.4 ps (FF)
    * - Port register skew from the mean arrival at SS
      - 44.4 ps
-     - 25.9 ps
+     - 31.4 ps
    * - Clock pin slew at TT
      - 60 ps
-     - 57.9 ps
+     - 51.8 ps
    * - Mean clock arrival at the registers, ``clk``
      -
-     - 292.0 ps (SS), 214.9 ps (TT), 171.1 ps (FF)
+     - 290.0 ps (SS), 214.4 ps (TT), 171.6 ps (FF)
    * - Mean clock arrival at the registers, ``cfg_clk``
      -
-     - 129.8 ps (SS), 95.9 ps (TT), 76.5 ps (FF)
+     - 126.5 ps (SS), 93.5 ps (TT), 74.7 ps (FF)
    * - Standard-cell power at TT, full load
      -
-     - 18.93 mW
+     - 18.98 mW
    * - Standard-cell power at TT, quarter rate
      - 40% of full load
-     - 7.41 mW (39.1%)
+     - 7.42 mW (39.1%)
    * - Standard-cell power at TT, idle
      - 15% of full load
-     - 2.58 mW (13.6%)
+     - 2.57 mW (13.5%)
    * - Total power at TT, full load, from sign-off
      -
-     - 47.15 mW, of which the memories' Liberty views give 28.22 mW
+     - 47.20 mW, of which the memories' Liberty views give 28.22 mW
    * - Static drop with the memories' Liberty power
      - 2% per rail
-     - 1.60% ``VDD``, 1.24% ``VSS``
+     - 1.43% ``VDD``, 1.22% ``VSS``
    * - DRC, LVS and routing
      - no violation
      - passed, 0 router violations
@@ -342,9 +349,10 @@ built clock tree.
      - 1,406 or 1,407 on ``clk``
      - 1,407 flops in chains 0 and 1, 1,406 in chains 2 to 6 and 95 in
        chain 7, and all eight shift in simulation
-   * - Timing models against the block, worst group
-     - 5 ps of model optimism
-     - setup -0.3 ps (SS) and +1.7 ps (FF)
+   * - Timing models against the block
+     - 5 ps of model optimism: setup by group, hold at each port
+     - setup +4.6 ps (SS) and +3.7 ps (FF); hold at every port at least
+       6.0 ps below the block's
 
 Open items
 ----------
@@ -354,13 +362,14 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 12
+     - Run 14
      - What it means for you
-   * - Hold at the outputs in the timing models
-     - up to 164 ps (SS) and 95 ps (FF) more slack than the block's, on
-       ``m_axis_tdata``
-     - Each output has one clock-to-output arc, at its greatest delay. Rely
-       on the 0 ps minimum output budget, which the block meets.
+   * - Pessimism of the timing models inside the clock-port slew range
+     - worst output setup slack 42.0 ps (SS) and 24.3 ps (FF) below the
+       block's; every input's hold slack at least 13.8 ps (SS) and 7.1 ps
+       (FF) below
+     - The arcs are scalar, taken at the range's ends. Where a port misses by
+       less than this, time it from the block's own netlist and SPEF.
    * - Memory power
      - 3.2 mW for each fakeram7_128x64 and 6.2 mW for each
        fakeregfile_128x64 from the kit's Liberty, 28.2 mW in all, against

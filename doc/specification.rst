@@ -350,15 +350,17 @@ at the clock ports. They are derived from two terms and a reserve.
   hold slack by 0 ps at SS, +2.5 and +0.7 ps at TT and +1.2 and -0.05 ps at
   FF, against the BUFx4 of the constraints. The one loss is 0.05 ps.
 - The spread from build to build. Two builds of release 1.0's inputs ended
-  1.5 ps apart in setup and in hold, since synthesis did not repeat. With the
-  build made repeatable this term is the spread between two builds of one
-  commit, which the run records give.
+  1.5 ps apart in setup and in hold, since synthesis did not repeat. The two
+  builds of release 1.1, whose synthesis repeats, parted at the clock tree
+  (a placement command that does not repeat, since taken out) and ended
+  0.7 ps apart in setup and 0.5 ps in hold.
 - A reserve of 4 ps of setup and 2 ps of hold for the chip's own timing of
   the block, which the project cannot run: a flat timing at the chip, with
   its own parasitic reduction at the ports and its own derates on the
   block's paths, reads the block's slacks apart from its own timing.
 
-The two measured terms take under 1 ps of either margin. The flow repairs to
+The two measured terms take under 1 ps of either margin; on the release
+1.1 layout the range cost no slack at all. The flow repairs to
 the margins and 3 ps more in its last stage, since the reroute after the
 repair moves the slacks by a few picoseconds. ``make slew-margin`` times the
 final layout at both ends of the range and with the constraints as written,
@@ -368,7 +370,9 @@ The timing models are written for the same range: each hold arc and each
 clock-to-output arc is a table over the clock's transition with the two ends
 as its points, so that a top reads them at the transition that it delivers.
 The setup arcs are taken with an ideal clock edge, which lies below the
-range's fast end and gives the earliest capture.
+range's fast end and gives the earliest capture. The models of release 1.1
+were scalar, with setup arcs and least delays taken at the fast end and hold
+arcs and greatest delays at the slow end.
 
 Clock gates, synchronizers and memories are instantiated only through their
 wrappers (``clock_gate``, ``sync_2ff`` and the two memory wrappers). Every

@@ -151,3 +151,33 @@ memories.
      -
      - 59,995 synthesized
      -
+   * - :doc:`r14_release11`, run 14
+     - d109efc
+     - GDS from an empty folder, whole sign-off run, SIGNOFF PASS, recorded; release 1.1
+     - +10.1 at sign-off
+     - 0
+     - +6.4 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,376 synthesized, 63,385 placed
+     - 9,342 (sign-off)
+   * - :doc:`r14_release11`, run 15
+     - d109efc
+     - GDS from an empty folder, whole sign-off run, SIGNOFF PASS; parted from run 14 at the clock tree
+     - +9.5 at sign-off
+     - 0
+     - +5.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,376 synthesized, 63,382 placed
+     - 9,342 (sign-off)
+   * - :doc:`r14_release11`, runs 16 and 17
+     - ed486a9
+     - stopped in the ECO's detailed route (DRT-1231); byte-identical to each other through routing
+     - -0.4 after the tree
+     -
+     -
+     -
+     -
+     - 60,376 synthesized
+     -
