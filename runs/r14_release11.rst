@@ -300,9 +300,15 @@ and detailed routing again. The second attempt got past the pins, and after
 64 iterations 194 violations remained (113 shorts, 60 end-of-line keep-outs,
 11 spacing and 10 others), most of them between rerouted clock nets and
 their neighbours, against none in runs 14 and 15. The ECO's own timing then
-read setup +11.41 ps and hold +3.97 ps. The retry is not in the flow, so a
-build of ed486a9 or later stops in the ECO until this is mended. Why the two
-pins lost their access points was not looked into.
+read setup +11.41 ps and hold +3.97 ps. A second try on the same copy took
+the wires off every signal net after the stop and routed the whole block
+again from fresh guides: pin access then passed, and after 64 iterations the
+same 194 violations remained (the nets most often named: ``net4026`` 26
+times, the clock leaf nets ``clknet_2_1__leaf_clk_regs`` 14 and
+``clknet_2_2__leaf_clk_regs`` 12, and the supplies). So the fault lies in what
+the ECO placed on this layout, not in how it reroutes, and neither retry is in
+the flow: a build of ed486a9 or later stops in the ECO until this is mended.
+The ECO's placement around those nets was not examined.
 
 Worst paths
 -----------

@@ -56,7 +56,9 @@ that takes the wires off the nets of such pins and routes again got past the
 two pins on run 16's routed database but left 194 routing violations after 64
 iterations (113 shorts, most against rerouted clock nets), so it is not in
 the flow. Until that stop is mended, `make` on main stops in the ECO, and the
-release is rebuilt from d109efc.
+release is rebuilt from d109efc. A full reroute of every signal net after the
+stop left the same 194 violations, so the fault lies in what the ECO places
+on that layout.
 
 ## Targets and results
 
