@@ -89,7 +89,7 @@ Figures are from run 14, the release build, unless the row says otherwise.
 | Control outputs known after reset | no X | passed | `make xsim` |
 | Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 13.5%, quarter rate 39.1% (2.57 and 7.42 mW of 18.98 mW) | `scripts/power_ratios.py` |
 | Hold buffers | aim under 2,000 | 1,814 after the tree, 1,861 in all | flow logs of run 14 |
-| Views read back | every view; model at most 5 ps above the block in setup by group and in hold by port | passed: LEF, pins, supplies, netlist, both corners' two models; setup +4.56 ps (SS) and +3.71 ps (FF) by group; hold at most -13.78 ps (SS) and -6.04 ps (FF) from the block's at any port | `scripts/check_views.tcl` |
+| Views read back | every view; model at most 5 ps above the block in setup by group and in hold by port | passed: LEF, pins, supplies, netlist, both corners' two models; setup +4.56 ps (SS) and +3.71 ps (FF) by group; hold at most -10.76 ps (SS) and -6.04 ps (FF) from the block's at any port | `scripts/check_views.tcl` |
 | Builds that repeat | two builds of one commit alike | synthesis: four runs, one netlist; runs 14 and 15 part at the clock tree (`optimize_mirroring`), see above | runs/r14_release11.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; `--release` at d109efc, SIGNOFF PASS, 29 passed | `make -k signoff`, `signoff run --release` |
 
@@ -102,8 +102,8 @@ Open items, none of which is a sign-off miss:
   removes it, and the ECO stop that its builds then met is described above.
 - The release's timing models are scalar in the clock's transition, taken at
   the range's ends, so they read pessimistic inside the range: the outputs'
-  setup by up to 42 ps at SS and the inputs' hold by up to 15 ps
-  (doc/integration.rst). Main writes tables over the clock's transition
+  worst setup slack 42 ps below the block's at SS and every input's hold
+  slack at least 13.8 ps below (doc/integration.rst). Main writes tables over the clock's transition
   instead, tried so far on release 1.0's layout only.
 
 ## Using the repository
