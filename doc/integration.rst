@@ -98,7 +98,10 @@ Keep in mind what the views rest on:
   42.0 ps (SS) and 24.3 ps (FF) below the block's, and the hold slack of
   every input at least 13.8 ps (SS) and 7.1 ps (FF) below. The inputs' worst
   setup slack read 4.6 ps (SS) and 3.7 ps (FF) above the block's, within the
-  check's 5 ps. Commits after the release
+  check's 5 ps. About 14 ps at SS of the outputs' pessimism comes from a fault
+  of the release's view script, which measured the slow end after rereading
+  the parasitics without the 5 fF port load; commit e4c96ea mends it. It
+  makes the greatest delays later, never earlier. Commits after the release
   write the hold and clock-to-output arcs as tables over the clock's
   transition and the setup arcs with an ideal clock edge, which read within
   1.7 ps of the block's hold and setup on release 1.0's layout; those models
