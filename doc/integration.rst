@@ -100,8 +100,8 @@ Keep in mind what the views rest on:
   setup slack read 4.6 ps (SS) and 3.7 ps (FF) above the block's, within the
   check's 5 ps. About 14 ps at SS of the outputs' pessimism comes from a fault
   of the release's view script, which measured the slow end after rereading
-  the parasitics without the 5 fF port load; commit e4c96ea mends it. It
-  makes the greatest delays later, never earlier. Commits after the release
+  the parasitics, where the outputs' arrivals read 14 ps early; commit
+  e4c96ea mends it. It makes the greatest delays later, never earlier. Commits after the release
   write the hold and clock-to-output arcs as tables over the clock's
   transition and the setup arcs with an ideal clock edge, which read within
   1.7 ps of the block's hold and setup on release 1.0's layout; those models
