@@ -45,6 +45,9 @@ Views
    * - ``nfu_pins.csv``
      - Every signal pin with its direction, edge, layer and position, in the
        order that the floorplan's pin script placed them
+   * - ``nfu_spares.csv``
+     - Every spare cell with its cell, orientation and place (section
+       *Spare cells*)
 
 Read each corner's two models in one timing session, the greatest for the
 late and the least for the early analysis, for example in OpenSTA::
@@ -139,6 +142,56 @@ The pins sit at two routing tracks on M4 and M6 on the east and west edges
 and on M5 and M7 on the north and south edges. Each pass-through bit leaves on
 the east edge at the height and layer where it enters on the west edge. Route
 nothing on M8 and M9 over the macro, since they carry its power mesh.
+
+Spare cells
+-----------
+
+The layout carries 315 spare cells for metal-only changes, in 35 groups on a
+grid of 25 um pitch over the core (specification, section *Spare cells*).
+Every point of the standard-cell rows lies within 30 um of a spare of each
+kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Instances
+     - Cell
+     - Count
+     - State
+   * - ``spare_inv_C_R_0``, ``_1``
+     - INVx2_ASAP7_75t_L
+     - 70
+     - input tied low, output open, ``dont_touch``
+   * - ``spare_nand2_C_R_0``, ``_1``
+     - NAND2x1_ASAP7_75t_L
+     - 70
+     - inputs tied low, output open, ``dont_touch``
+   * - ``spare_nor2_C_R_0``, ``_1``
+     - NOR2x1_ASAP7_75t_L
+     - 70
+     - inputs tied low, output open, ``dont_touch``
+   * - ``spare_aoi22_C_R_0``
+     - AOI22x1_ASAP7_75t_L
+     - 35
+     - inputs tied low, output open, ``dont_touch``
+   * - ``spare_dff_C_R_0``
+     - DFFHQNx1_ASAP7_75t_L
+     - 35
+     - data tied low, clocked by ``clk`` from the register tree, output open
+   * - ``spare_tie_C_R``
+     - TIELOx1_ASAP7_75t_L
+     - 35
+     - drives its group's inputs, ``dont_touch``
+
+C and R are the group's column (0 to 6, west to east) and row (0 to 4, south
+to north). ``nfu_spares.csv`` in the views lists every spare with its cell,
+orientation and place. To use a spare, disconnect the inputs that you need from
+the group's tie net, connect them and the output to the changed logic, and
+route only the nets that you changed. The spare registers are clock sinks of
+the tree and are timed like any other register, so a change that uses one
+keeps the tree as it is. A spare register has no reset and no scan, so give it
+a synchronous reset through a spare gate where the change needs one.
 
 Clocks and port budgets
 -----------------------

@@ -630,6 +630,72 @@ each rail then take the current to the mesh. A grid that meets 2% with the
 Liberty figures also meets it at 1.5 mW per memory, since the static drop only
 grows with current.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a small logic change after release can
+be made in metal only. The changes that this block is likely to need are small:
+a gate or two of control or register-map logic, an inversion or an extra term
+on a clock gate's enable or a register's load enable, and a register or two.
+The spares are grouped so that one group holds such a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - Kind
+     - Cell
+     - Per group
+     - Use
+   * - ``inv``
+     - INVx2
+     - 2
+     - an inversion, or the polarity of a spare register's QN
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - a term added to an enable, with ``nor2`` and ``inv`` any two-input function
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - as ``nand2``
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - a two-way select or a sum of two products, such as a register-map field
+   * - ``dff``
+     - DFFHQNx1
+     - 1
+     - a register
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - ties the group's inputs low
+
+A group stands at each point of a grid of 25 um pitch over the core, 7 columns
+by 5 rows (35 groups, 315 cells and about 33 um2, 0.16% of the core). A point
+that falls on a memory or its halo moves to the nearest edge outside it. The
+groups are added after global placement and legalized with the rest, so they
+sit among the logic. Every input of a spare gate, and the data pin of the
+spare register, is tied to its group's tie cell, and every output is left
+open. The gates and tie cells are ``dont_touch``, so that no repair resizes,
+moves into a path or removes them. The spare registers are left free, since
+the tree builder stops on a ``dont_touch`` register, and are clocked by
+``clk`` from the register tree, so that a change can use one as it stands.
+No spare is on a scan chain, and none is part of the clock tree. Instances are
+named ``spare_KIND_COLUMN_ROW_INDEX`` and ``spare_tie_COLUMN_ROW``.
+
+Every point of the standard-cell rows lies within 30 um (Manhattan) of a spare
+of each kind. Within a grid cell of 25.4 x 23.4 um the farthest point is 24.4 um
+from the group at its centre, and the groups moved off the memories take up the
+rest. A change wired to a spare 30 um away adds at most 60 um of wire, about
+10 fF and 1.9 kOhm at the platform's average signal wire, or about 10 ps of wire
+delay at the far end. That suits the control and register-map paths on
+``cfg_clk`` and the registered enables. A change on a compute path with less
+slack than that needs a spare nearer to it. The floorplan check counts the
+spares by kind, confirms their ties, open outputs and ``dont_touch`` gates,
+and measures the farthest point of the rows from a spare of each kind.
+
 Budgets
 -------
 

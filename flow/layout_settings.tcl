@@ -65,6 +65,20 @@ set placement_density_floor 0.60
 set placement_density_margin 0.10
 set routing_adjustment 0.25
 
+# Spare cells for metal-only changes (specification, Spare cells). A group stands at each
+# point of a grid over the core, off the memories. Each kind is listed with its name in
+# the instance names, its cell and its count in a group.
+set spare_pitch 25.0
+set spare_reach 30.0
+set spare_group {
+  inv   INVx2    2
+  nand2 NAND2x1  2
+  nor2  NOR2x1   2
+  aoi22 AOI22x1  1
+  dff   DFFHQNx1 1
+}
+set spare_tie TIELOx1
+
 # Repair limits ahead of routing.
 # Repair's own buffer trees reached 108 loads, and one of 98 loads missed the fast
 # corner's 320 ps slew limit by 2 ps once routed, so nets are split at 48 loads and

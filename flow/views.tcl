@@ -119,6 +119,24 @@ if { $corner eq "slow" } {
   }
   close $stream
   puts "views: wrote nfu.lef, nfu.v and nfu_pins.csv with [llength $rows] signal pins"
+
+  # Write the spare cells with their places, for metal-only changes
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      set box [$inst getBBox]
+      lappend spares [format "%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+  if { ![llength $spares] } {
+    error "views: final.odb has no spare cells"
+  }
+  set stream [open $views_dir/nfu_spares.csv w]
+  puts $stream "instance,cell,orientation,x_um,y_um"
+  puts $stream [join [lsort $spares] "\n"]
+  close $stream
+  puts "views: wrote nfu_spares.csv with [llength $spares] spare cells"
 }
 
 # Extract the routed wires with the platform's rules

@@ -480,6 +480,108 @@ proc through_buffers { net } {
   return $reached
 }
 
+# Spare cells: count by kind, ties, open outputs, kept gates, free clocked flops and spread
+set core [$block getCoreArea]
+set groups [expr {max(1, round([$core dx] / ($spare_pitch * $dbu))) * max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
+set spare_kinds [dict create tie [list $spare_tie 1]]
+foreach {kind cell count} $spare_group {
+  dict set spare_kinds $kind [list $cell $count]
+}
+set found [dict create]
+set sites [dict create]
+set loose {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_([a-z0-9]+)_[0-9]+_[0-9]+} [$inst getName] -> kind] } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { ![dict exists $spare_kinds $kind]
+       || ![string match "[lindex [dict get $spare_kinds $kind] 0]_ASAP7_75t_*" [$master getName]] } {
+    lappend loose "[$inst getName] is [$master getName]"
+    continue
+  }
+  dict incr found $kind
+  set box [$inst getBBox]
+  dict lappend sites $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set sequential [$master isSequential]
+  if { $kind ne "tie" && $sequential == [$inst isDoNotTouch] } {
+    lappend loose "[$inst getName] [expr {$sequential ? {is dont_touch} : {is not dont_touch}}]"
+  }
+  if { $kind eq "tie" && ![$inst isDoNotTouch] } {
+    lappend loose "[$inst getName] is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isOutputSignal] } {
+      if { $kind eq "tie" } {
+        continue
+      }
+      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        lappend loose "[$inst getName]/$pin drives [$net getName]"
+      }
+    } elseif { $pin eq "CLK" } {
+      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+      if { [llength $clocks] != 1 || [get_full_name $clocks] ne "clk" } {
+        lappend loose "[$inst getName]/CLK is not on clk"
+      }
+    } else {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if { $driver eq "NULL" || ![string match "${spare_tie}_*" [[[$driver getInst] getMaster] getName]] } {
+        lappend loose "[$inst getName]/$pin is not tied"
+      }
+    }
+  }
+}
+set counts {}
+set short_kinds {}
+dict for {kind entry} $spare_kinds {
+  set expected [expr {$groups * [lindex $entry 1]}]
+  set count [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+  lappend counts "$count $kind"
+  if { $count != $expected } {
+    lappend short_kinds "$kind $count of $expected"
+  }
+}
+verdict [expr {![llength $short_kinds]}] spare_count "[join $counts {, }] in $groups groups[expr {[llength $short_kinds] ? "; short: [join $short_kinds {, }]" : {}}]"
+verdict [expr {![llength $loose] && [dict size $found] > 0}] spare_ties \
+  [expr {[llength $loose] ? "[llength $loose] faults, first: [lindex $loose 0]" : [dict size $found] ? "[dict size $found] kinds, gate inputs tied low, outputs open, gates dont_touch, flops free on clk" : "no spare cells"}]
+
+# Sample every fourth row every 2 um and take the farthest point from a spare of each kind
+set worst 0.0
+set worst_at ""
+set samples 0
+set row_index 0
+foreach row [$block getRows] {
+  if { [incr row_index] % 4 } {
+    continue
+  }
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {2 * $dbu}]} {
+    incr samples
+    dict for {kind points} $sites {
+      set nearest ""
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { [um $nearest] > $worst } {
+        set worst [um $nearest]
+        set worst_at [format "%s at (%.1f, %.1f)" $kind [um $x] [um $y]]
+      }
+    }
+  }
+}
+verdict [expr {$samples > 0 && [dict size $sites] == [dict size $spare_kinds] && $worst <= $spare_reach}] spare_spread \
+  [format "farthest point %.1f um from a spare (%s), limit %.1f um, %d points" $worst \
+     [expr {$worst_at eq "" ? "no spares" : $worst_at}] $spare_reach $samples]
+
 set chain_lengths {}
 set chained 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
