@@ -68,5 +68,8 @@ for cell in final.each_cell():
 if errors:
     sys.exit(f"stream: {errors} errors, no GDS written")
 
-final.write(args.out)
+# Write no time stamps, so that two builds of one commit give the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(args.out, save_options)
 print(f"stream: wrote {args.out} with {final.cells()} cells")
