@@ -138,6 +138,88 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Move each clock leaf buffer that legalization left far from its registers back among
+# them. Some branch points of the gated trees fell on memories and their halos, and the
+# legalizer put their buffers up to 50 um away, which took the clock pin slew at TT over
+# 60 ps. This was once done in the ECO, on the routed database, where a moved BUFx12
+# landed under the routed wires of nets that kept them, and the router could not clear
+# the shorts (DRT-1231 and 194 violations on ed486a9's layout). Here the legalization
+# below places the moved buffers ahead of routing.
+set clock_buffer_reach 15.0
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] || [$inst getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      set sinks {}
+      break
+    }
+    lappend sinks [lrange [$iterm getAvgXY] 1 2]
+  }
+  if { ![llength $sinks] } {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+  lassign [[$inst getFirstOutput] getAvgXY] found driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if { $distance > $clock_buffer_reach } {
+    $inst setLocation $x $y
+    dict set moved [$inst getName] $distance
+    puts [format "Clock buffer %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $sinks]]
+  }
+}
+
+# Give each register that hangs far from its clock driver a leaf buffer of its own,
+# halfway along. The tree builder hung the pass-through's lone out_valid register on a
+# branch net 81 um away, and its clock pin slew at TT reached 65.9 ps against 60 ps.
+# Every other register clock pin of that build stayed within the limit.
+set clock_pin_reach 50.0
+set clock_leaf_master BUFx4_ASAP7_75t_$primary_vt
+set far_pins {}
+foreach clock_pin [get_pins */CLK] {
+  set clock_iterm [sta::sta_to_db_pin $clock_pin]
+  if { [$clock_iterm getNet] eq "NULL" } {
+    continue
+  }
+  set clock_net [$clock_iterm getNet]
+  set driver [$clock_net getFirstOutput]
+  if { [$clock_net getSigType] ne "CLOCK" || $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+  if { $distance > $clock_pin_reach } {
+    lappend far_pins [list $clock_pin $clock_iterm $distance [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]]
+  }
+}
+set reach_buffers 0
+foreach far $far_pins {
+  lassign $far clock_pin clock_iterm distance x y
+  set inst [$clock_iterm getInst]
+  insert_buffer -buffer_cell $clock_leaf_master -load_pins $clock_pin \
+    -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
+  set new_net [$clock_iterm getNet]
+  $new_net setSigType CLOCK
+  set buffer [[$new_net getFirstOutput] getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Register %s %.1f um from its clock driver, buffered halfway" [$inst getName] $distance]
+  incr reach_buffers
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

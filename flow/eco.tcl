@@ -69,82 +69,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Move each clock leaf buffer that legalization left far from its registers back among
-# them. Some branch points of the gated trees fell on memories and their halos, and the
-# legalizer put their buffers up to 50 um away, which took the clock pin slew at TT over
-# 60 ps. The legalization below places the moved buffers, and their nets are routed again.
-set clock_buffer_reach 15.0
-set moved [dict create]
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf* [$inst getName]] || [$inst getFirstOutput] eq "NULL" } {
-    continue
-  }
-  set sinks {}
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-    if { [$iterm getInst] eq $inst } {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if { ![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
-      set sinks {}
-      break
-    }
-    lappend sinks [lrange [$iterm getAvgXY] 1 2]
-  }
-  if { ![llength $sinks] } {
-    continue
-  }
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
-  lassign [[$inst getFirstOutput] getAvgXY] found driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-  if { $distance > $clock_buffer_reach } {
-    $inst setLocation $x $y
-    dict set moved [$inst getName] $distance
-    puts [format "Clock buffer %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $sinks]]
-  }
-}
-
-# Give each register that hangs far from its clock driver a leaf buffer of its own,
-# halfway along. The tree builder hung the pass-through's lone out_valid register on a
-# branch net 81 um away, and its clock pin slew at TT reached 65.9 ps against 60 ps.
-# Every other register clock pin of that build stayed within the limit.
-set clock_pin_reach 50.0
-set clock_leaf_master BUFx4_ASAP7_75t_$primary_vt
-set dbu [$block getDbUnitsPerMicron]
-set far_pins {}
-foreach clock_pin [get_pins */CLK] {
-  set clock_iterm [sta::sta_to_db_pin $clock_pin]
-  if { [$clock_iterm getNet] eq "NULL" } {
-    continue
-  }
-  set clock_net [$clock_iterm getNet]
-  set driver [$clock_net getFirstOutput]
-  if { [$clock_net getSigType] ne "CLOCK" || $driver eq "NULL" } {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$clock_iterm getAvgXY] found pin_x pin_y
-  set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
-  if { $distance > $clock_pin_reach } {
-    lappend far_pins [list $clock_pin $clock_iterm $distance [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]]
-  }
-}
-set reach_buffers 0
-foreach far $far_pins {
-  lassign $far clock_pin clock_iterm distance x y
-  set inst [$clock_iterm getInst]
-  insert_buffer -buffer_cell $clock_leaf_master -load_pins $clock_pin \
-    -buffer_name clock_reach_$reach_buffers -net_name clock_reach_net_$reach_buffers
-  set new_net [$clock_iterm getNet]
-  $new_net setSigType CLOCK
-  set buffer [[$new_net getFirstOutput] getInst]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Register %s %.1f um from its clock driver, buffered halfway" [$inst getName] $distance]
-  incr reach_buffers
-}
-
 # Find instances by the names that timing reports print, without escapes
 set instances [dict create]
 foreach inst [$block getInsts] {
@@ -292,13 +216,13 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Legalize, moving only new and resized cells so that the rest of the routing stands
+# Legalize, moving only new and resized cells, so that the placement that the repairs
+# were timed on stands
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-       && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-       && ![dict exists $moved $name] } {
+       && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -310,28 +234,50 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
-# Take the wires off every net whose pins changed or moved, and route those nets again
+# Find the nets whose pins changed or moved
 set changed {}
 dict for {name entries} [net_pins $block] {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entries } {
+    lappend changed $name
+  }
+}
+
+# Route every net again from new guides, but for the clock nets that the ECO left alone,
+# which keep their wires.
+# A route of the changed nets alone, over the wires of the rest, stopped on ed486a9's
+# layout with DRT-1231 on the scan-enable pin of a flop that the ECO had not touched,
+# however the changed nets were chosen and whether or not the other nets kept their
+# guides. A route of every net ran clean but moved the clock arrivals, and hold slack
+# fell from the ECO's 6 ps to -6.8 ps.
+set kept_clock_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [$net getSigType] eq "CLOCK" && [lsearch -exact $changed [$net getName]] < 0 } {
+    incr kept_clock_nets
+    continue
   }
-  lappend changed $net
+  odb::dbWire_destroy [$net getWire]
 }
-puts "ECO reroutes [llength $changed] nets"
+puts "ECO changed the pins of [llength $changed] nets, and routes every net again but $kept_clock_nets clock nets"
 global_route -allow_congestion
 
-# Keep the guides of the rerouted nets alone.
-# With the guides of every net, the detailed router lays all nets again over their own wires.
+# Keep no guides on the clock nets that keep their wires, so that the router leaves them
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     $net clearGuides
   }
 }
+
+# Repair antennas on the guides, as the routing stage does
+set antenna_nets [check_antennas]
+puts "Nets breaking antenna rules on the guides: $antenna_nets"
+if { $antenna_nets > 0 } {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+
 set drc_report $report_dir/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
@@ -354,7 +300,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: [dict size $moved] clock buffers moved to their loads, $reach_buffers far registers buffered, $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets changed, every net rerouted but $kept_clock_nets clock nets, $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
