@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views slew-margin clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views slew-margin clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final picture-spares ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -214,6 +214,10 @@ picture-final: $(FINAL_DB)
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(BUILD_DIR)/layout.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	magick $(BUILD_DIR)/layout.png -resize 600x -colors 32 runs/layout.png
+
+# Picture of the spare cells' spread on the final layout for the run records
+picture-spares: $(FINAL_DB)
+	PICTURE_DB=$(FINAL_DB) PICTURE_PNG=runs/spares.png $(OPENROAD) scripts/spare_picture.tcl
 
 # Reference model and its vectors
 model-test:
