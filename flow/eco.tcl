@@ -65,8 +65,10 @@ proc net_pins {block} {
 set pins_before [net_pins $block]
 set cells_before [llength [$block getInsts]]
 set masters_before [dict create]
+set locations_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
 }
 
 # Find instances by the names that timing reports print, without escapes
@@ -216,8 +218,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Legalize, moving only new and resized cells, so that the placement that the repairs
-# were timed on stands
+# Legalize, moving only new and resized cells so that the rest of the routing stands
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -234,50 +235,122 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
-# Find the nets whose pins changed or moved
+# Take the wires off every net whose pins changed or moved
 set changed {}
 dict for {name entries} [net_pins $block] {
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entries } {
-    lappend changed $name
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries } {
+    continue
+  }
+  lappend changed [$block findNet $name]
+}
+
+# Take the wires off every net that runs on M1 or M2, or has a V1 via, over a new, resized
+# or moved cell as well. Such a net keeps no routing guide below, so the router cannot
+# move it off the cell's pins and leaves the short (a moved clock buffer under four nets'
+# vias left 194 violations and DRT-1231 on ed486a9's layout). A threshold swap keeps the
+# cell's layout, so it does not count.
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [$inst getLocation] ne [dict get $locations_before $name]
+       || [regsub {_S?L$} [dict get $masters_before $name] {}] ne [regsub {_S?L$} [[$inst getMaster] getName] {}] } {
+    set box [$inst getBBox]
+    lappend placed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set boxes_by_row [dict create]
+foreach box $placed_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+    dict lappend boxes_by_row $row $box
+  }
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set covered 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $changed $net] >= 0 } {
+    continue
+  }
+  set over 0
+  $path_iterator begin [$net getWire]
+  while { !$over && [$path_iterator getNextPath $path] } {
+    while { !$over && [$path_iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        if { $via eq "NULL" || [[$via getBottomLayer] getName] ne "M1" } {
+          continue
+        }
+      } elseif { [[$shape getTechLayer] getName] ni {M1 M2} } {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set row [expr {$y0 / $row_height}]} {!$over && $row <= $y1 / $row_height} {incr row} {
+        if { ![dict exists $boxes_by_row $row] } {
+          continue
+        }
+        foreach box [dict get $boxes_by_row $row] {
+          lassign $box bx0 by0 bx1 by1
+          if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+            set over 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if { $over } {
+    lappend changed $net
+    incr covered
   }
 }
 
-# Route every net again from new guides, but for the clock nets that the ECO left alone,
-# which keep their wires.
-# A route of the changed nets alone, over the wires of the rest, stopped on ed486a9's
-# layout with DRT-1231 on the scan-enable pin of a flop that the ECO had not touched,
-# however the changed nets were chosen and whether or not the other nets kept their
-# guides. A route of every net ran clean but moved the clock arrivals, and hold slack
-# fell from the ECO's 6 ps to -6.8 ps.
-set kept_clock_nets 0
+# Take the wires off every scan-enable net as well.
+# On ed486a9's layout a route of the changed nets alone stopped with DRT-1231 on the SE pin
+# of an untouched scan flop, whose single access point lay outside the router's window,
+# whatever nets were changed, whether or not the other nets kept their guides, and with
+# more access points asked for. Taking the wires off the nets of such pins got past them.
+# The scan-enable nets carry no functional timing, so they are all routed again.
+set scan_enable_nets 0
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $changed $net] >= 0 } {
     continue
   }
-  if { [$net getSigType] eq "CLOCK" && [lsearch -exact $changed [$net getName]] < 0 } {
-    incr kept_clock_nets
-    continue
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      lappend changed $net
+      incr scan_enable_nets
+      break
+    }
   }
-  odb::dbWire_destroy [$net getWire]
 }
-puts "ECO changed the pins of [llength $changed] nets, and routes every net again but $kept_clock_nets clock nets"
+
+# Route those nets again
+foreach net $changed {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO reroutes [llength $changed] nets, $covered of them for wires over the cells that it placed and $scan_enable_nets scan-enable nets"
 global_route -allow_congestion
 
-# Keep no guides on the clock nets that keep their wires, so that the router leaves them
+# Keep the guides of the rerouted nets alone.
+# With the guides of every net, the detailed router lays all nets again over their own wires.
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     $net clearGuides
   }
 }
-
-# Repair antennas on the guides, as the routing stage does
-set antenna_nets [check_antennas]
-puts "Nets breaking antenna rules on the guides: $antenna_nets"
-if { $antenna_nets > 0 } {
-  repair_antennas -iterations 5 -ratio_margin 20
-  check_placement -verbose
-}
-
 set drc_report $report_dir/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
@@ -300,7 +373,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets changed, every net rerouted but $kept_clock_nets clock nets, $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted ($covered for wires over placed cells, $scan_enable_nets scan-enable nets), $violations routing violations, $antenna_nets antenna nets"
 close $stream
 report_wns >> $report
 report_tns >> $report
