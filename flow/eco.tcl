@@ -139,11 +139,17 @@ foreach cell [lsort -unique $port_registers] {
   }
 }
 
-# Repair hold with buffers to the block's hold margin and the reroute allowance over the
-# extracted figures
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin [expr {$hold_margin + $eco_reroute_allowance}] -setup_margin 2
-set_dont_use [get_lib_cells $hold_delay_cells]
+# Repair hold with buffers where the extracted figures miss the block's hold margin, to
+# that margin and the reroute allowance. Where every path meets the margin, no buffer is
+# added, so that no net needs routing again.
+set worst_hold [worst_slack -min]
+if { $worst_hold < $hold_margin } {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin [expr {$hold_margin + $eco_reroute_allowance}] -setup_margin 2
+  set_dont_use [get_lib_cells $hold_delay_cells]
+} else {
+  puts [format "Hold %.2f ps meets the margin of %.1f ps, no hold repair" $worst_hold $hold_margin]
+}
 
 # Repair setup by threshold swaps alone. An SLVT twin has the footprint and pins of its
 # LVT cell, so the swap needs no new wires, and the resizer's own setup repair cannot
@@ -315,44 +321,53 @@ foreach net [$block getNets] {
   }
 }
 
-# Take the wires off every scan-enable net as well.
-# On ed486a9's layout a route of the changed nets alone stopped with DRT-1231 on the SE pin
-# of an untouched scan flop, whose single access point lay outside the router's window,
-# whatever nets were changed, whether or not the other nets kept their guides, and with
-# more access points asked for. Taking the wires off the nets of such pins got past them.
-# The scan-enable nets carry no functional timing, so they are all routed again.
-set scan_enable_nets 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $changed $net] >= 0 } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
-      lappend changed $net
-      incr scan_enable_nets
-      break
-    }
-  }
-}
-
 # Route those nets again
 foreach net $changed {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO reroutes [llength $changed] nets, $covered of them for wires over the cells that it placed and $scan_enable_nets scan-enable nets"
-global_route -allow_congestion
+puts "ECO reroutes [llength $changed] nets, $covered of them for wires over the cells that it placed"
 
-# Keep the guides of the rerouted nets alone.
-# With the guides of every net, the detailed router lays all nets again over their own wires.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    $net clearGuides
+# Route the changed nets, when there are any: threshold swaps alone change no wire.
+# The router stops with DRT-1231 where an untouched net's wire ends on a pin whose access
+# points all lie outside the router's window, which on ed486a9's layout and the next met
+# SE and SI pins of scan flops that the ECO had not touched. Such a pin's net is then
+# routed again as well, and the route is repeated.
+set drc_report $report_dir/eco_drc.rpt
+file delete -force $drc_report
+set route_attempts 0
+while { [llength $changed] } {
+  incr route_attempts
+  global_route -allow_congestion
+
+  # Keep the guides of the rerouted nets alone.
+  # With the guides of every net, the detailed router lays all nets again over their own wires.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      $net clearGuides
+    }
+  }
+  if { ![catch {tee -variable route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]}] } {
+    break
+  }
+  if { $route_attempts >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
+    error "eco: detailed route failed in attempt $route_attempts, see the log"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  puts "ECO: no access point for $pin in attempt $route_attempts, routing [$net getName] again as well"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { [lsearch -exact $changed $net] < 0 } {
+    lappend changed $net
   }
 }
-set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if { ![llength $changed] } {
+  puts "ECO changed no pin, so the routing stands"
+}
 
 # Count what the router left
 set violations 0
@@ -373,7 +388,7 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stream [open $report a]
-puts $stream "\nAfter the ECO: $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted ($covered for wires over placed cells, $scan_enable_nets scan-enable nets), $violations routing violations, $antenna_nets antenna nets"
+puts $stream "\nAfter the ECO: $delayed port registers delayed, $upsized drivers upsized for slew, $swaps threshold swaps, [llength $changed] nets rerouted ($covered for wires over placed cells), $violations routing violations, $antenna_nets antenna nets, $route_attempts route attempts"
 close $stream
 report_wns >> $report
 report_tns >> $report
