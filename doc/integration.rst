@@ -4,7 +4,7 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
 eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
 the final netlist, the parasitics, the functional constraints and its pin
-list. Release 1.1 (commit d109efc) is signed off. Its measured figures and
+list. Release 1.2 (commit 6384676) is signed off. Its measured figures and
 open items are listed at the end, under *Results* and *Open items*.
 
 Views
@@ -90,25 +90,27 @@ Keep in mind what the views rest on:
   picoseconds pessimistic.
 - The clock port's transition moves the insertion delay of the tree, by
   about 20 ps at SS across the range, and ``write_timing_model`` writes
-  scalar check arcs and clock-to-output arcs over the load alone. The release
-  1.1 models are therefore taken at the ends of the clock-port slew range of
-  the specification (section *Clock-port slew range and margins*): setup arcs
-  and least clock-to-output delays with the clock at the range's fast end,
-  hold arcs and greatest delays at its slow end, so that within the range
-  they read no more slack than the block has. Inside the range they read
-  pessimistic; in the small top of ``make check-views`` (a BUFx4 on the
-  clock, about 47 ps at SS) run 14 read the worst output setup slack
-  42.0 ps (SS) and 24.3 ps (FF) below the block's, and the hold slack of
-  every input at least 13.8 ps (SS) and 7.1 ps (FF) below. The inputs' worst
-  setup slack read 4.6 ps (SS) and 3.7 ps (FF) above the block's, within the
-  check's 5 ps. About 14 ps at SS of the outputs' pessimism comes from a fault
-  of the release's view script, which measured the slow end after rereading
-  the parasitics, where the outputs' arrivals read 14 ps early; commit
-  e4c96ea mends it. It makes the greatest delays later, never earlier. Commits after the release
-  write the hold and clock-to-output arcs as tables over the clock's
-  transition and the setup arcs with an ideal clock edge, which read within
-  1.7 ps of the block's hold and setup on release 1.0's layout; those models
-  are not yet released.
+  scalar arcs. The view script therefore times the block with an ideal clock
+  edge and at both ends of the clock-port slew range of the specification
+  (section *Clock-port slew range and margins*). Each hold arc is a table over
+  the clock's transition, and each clock-to-output arc a table over the
+  clock's transition and the output load, with the two ends as rows, so that
+  a top reads them at the transition that it delivers. The setup arcs are
+  scalar and taken with the ideal edge, the earliest capture in the range.
+  In the small top of ``make check-views`` (a BUFx4 on the clock, about 50 ps
+  at SS), run 18 read the inputs' worst setup slack 0.86 ps below the block's
+  at SS and 1.37 ps above it at FF, the outputs' worst setup slack 18.5 ps
+  (SS) and 12.2 ps (FF) below, and the hold slack of every port at least
+  1.47 ps (SS) and 0.90 ps (FF) below the block's at that port.
+- A variant with the setup arcs as tables over the range as well read the
+  inputs' setup slack 9.7 ps (SS) and 5.7 ps (FF) above the block's own on
+  release 1.0's layout, against -0.3 and +1.7 ps with the ideal edge. Its
+  cause was not found, so that variant is not used, and a reader that
+  interpolates setup arcs over the clock's transition should expect the same
+  weakness.
+- Release 1.1's models were scalar, taken at the range's ends, and read the
+  outputs' setup up to 42 ps pessimistic at SS. About 14 ps of that came from
+  a fault of its view script, mended in this release.
 - The timing models are written without a driving cell on the inputs, so
   that your own drivers are timed at the top and not counted twice.
 - The models give the least and the greatest clock arrival at the macro's
@@ -350,9 +352,10 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are from run 14, the build
-of release 1.1 from an empty folder, described in the run record *Runs 14 to
-17: release 1.1*. Timing is on the extracted parasitics with the built clock
+The figures below, and those under *Open items*, are from run 18, a build of
+release 1.2 from an empty folder, described in the run record *Runs 18 and
+19: release 1.2*. Run 19, a second such build, gave the same files and the
+same figures. Timing is on the extracted parasitics with the built clock
 tree.
 
 .. list-table::
@@ -361,43 +364,43 @@ tree.
 
    * - Figure
      - Limit
-     - Run 14
+     - Run 18
    * - Worst setup slack, SS, both modes
      - no negative slack; 5 ps of the block's own margin
-     - +10.1 ps (``func``)
+     - +9.0 ps (``func``)
    * - Worst hold slack, SS, TT and FF, both modes
      - no negative slack; 3 ps of the block's own margin
-     - +6.4 ps (FF)
+     - +3.9 ps (FF)
    * - Worst slack with either end of the clock-port slew range
      - no negative slack
-     - setup +10.7 ps (SS), hold +6.4 ps (FF)
+     - setup +9.0 ps (SS), hold +3.9 ps (FF)
    * - Port register skew from the mean arrival at SS
      - 44.4 ps
-     - 31.4 ps
+     - 32.5 ps
    * - Clock pin slew at TT
      - 60 ps
-     - 51.8 ps
+     - 47.8 ps
    * - Mean clock arrival at the registers, ``clk``
      -
-     - 290.0 ps (SS), 214.4 ps (TT), 171.6 ps (FF)
+     - 292.8 ps (SS), 215.7 ps (TT), 171.9 ps (FF)
    * - Mean clock arrival at the registers, ``cfg_clk``
      -
-     - 126.5 ps (SS), 93.5 ps (TT), 74.7 ps (FF)
+     - 126.7 ps (SS), 93.7 ps (TT), 74.9 ps (FF)
    * - Standard-cell power at TT, full load
      -
-     - 18.98 mW
+     - 19.08 mW
    * - Standard-cell power at TT, quarter rate
      - 40% of full load
-     - 7.42 mW (39.1%)
+     - 7.53 mW (39.5%)
    * - Standard-cell power at TT, idle
      - 15% of full load
-     - 2.57 mW (13.5%)
+     - 2.68 mW (14.0%)
    * - Total power at TT, full load, from sign-off
      -
-     - 47.20 mW, of which the memories' Liberty views give 28.22 mW
+     - 47.30 mW, of which the memories' Liberty views give 28.22 mW
    * - Static drop with the memories' Liberty power
      - 2% per rail
-     - 1.43% ``VDD``, 1.22% ``VSS``
+     - 1.32% ``VDD``, 1.22% ``VSS``
    * - DRC, LVS and routing
      - no violation
      - passed, 0 router violations
@@ -405,10 +408,13 @@ tree.
      - 1,406 or 1,407 on ``clk``
      - 1,407 flops in chains 0 and 1, 1,406 in chains 2 to 6 and 95 in
        chain 7, and all eight shift in simulation
+   * - Spare cells
+     - every row point within 30 um of each kind
+     - 315 cells in 35 groups, every row point within 24.8 um
    * - Timing models against the block
      - 5 ps of model optimism: setup by group, hold at each port
-     - setup +4.6 ps (SS) and +3.7 ps (FF); hold at every port at least
-       6.0 ps below the block's
+     - setup -0.9 ps (SS) and +1.4 ps (FF) by group; hold at every port at
+       least 0.9 ps below the block's
 
 Open items
 ----------
@@ -420,12 +426,17 @@ Open items
    * - Item
      - Run 14
      - What it means for you
-   * - Pessimism of the timing models inside the clock-port slew range
-     - worst output setup slack 42.0 ps (SS) and 24.3 ps (FF) below the
-       block's; every input's hold slack at least 13.8 ps (SS) and 7.1 ps
-       (FF) below
-     - The arcs are scalar, taken at the range's ends. Where a port misses by
-       less than this, time it from the block's own netlist and SPEF.
+   * - Pessimism of the timing models
+     - outputs' worst setup slack 18.5 ps (SS) and 12.2 ps (FF) below the
+       block's; hold within 1.5 ps at the closest input and 5.5 to 9.5 ps
+       below at the closest output
+     - Each clock-to-output arc carries its output's whole derate share.
+       Where an output misses by less than this, time it from the block's
+       own netlist and SPEF.
+   * - Hold margin
+     - 3.91 ps at FF against the block's 3 ps
+     - Met with 0.9 ps to spare, below release 1.1's 6.4 ps, since the last
+       stage adds hold buffers only where the margin is missed.
    * - Memory power
      - 3.2 mW for each fakeram7_128x64 and 6.2 mW for each
        fakeregfile_128x64 from the kit's Liberty, 28.2 mW in all, against

@@ -353,16 +353,20 @@ at the clock ports. They are derived from two terms and a reserve.
   1.5 ps apart in setup and in hold, since synthesis did not repeat. The two
   builds of release 1.1, whose synthesis repeats, parted at the clock tree
   (a placement command that does not repeat, since taken out) and ended
-  0.7 ps apart in setup and 0.5 ps in hold.
+  0.7 ps apart in setup and 0.5 ps in hold. The two builds of release 1.2
+  were byte-identical, so the term is now zero, and the margins keep the
+  figures of release 1.1.
 - A reserve of 4 ps of setup and 2 ps of hold for the chip's own timing of
   the block, which the project cannot run: a flat timing at the chip, with
   its own parasitic reduction at the ports and its own derates on the
   block's paths, reads the block's slacks apart from its own timing.
 
 The two measured terms take under 1 ps of either margin; on the release
-1.1 layout the range cost no slack at all. The flow repairs to
-the margins and 3 ps more in its last stage, since the reroute after the
-repair moves the slacks by a few picoseconds. ``make slew-margin`` times the
+1.1 layout the range cost no slack at all. The flow's last stage, on the
+extracted routes, swaps cells to SLVT until setup has the margin and 3 ps
+more, which changes no wire. It adds hold buffers only where hold misses its
+margin, and then repairs to the margin and 3 ps more, since the reroute of the
+changed nets moves the slacks by a few picoseconds. ``make slew-margin`` times the
 final layout at both ends of the range and with the constraints as written,
 in both modes at SS, TT and FF, and fails where a margin or a slack is short.
 

@@ -181,3 +181,33 @@ memories.
      -
      - 60,376 synthesized
      -
+   * - :doc:`r18_release12`, preview
+     - 82a3d63 to 6384676
+     - run 16's global placement through the new placement, clock tree, routing, ECO and views; check-views and slew margin passed
+     - +9.02 in the ECO's timing
+     - 0
+     - +3.91 in the ECO's timing
+     - 0
+     - 0 router
+     - 63,267 placed before the tree
+     -
+   * - :doc:`r18_release12`, two builds
+     - 82a3d63
+     - stopped in detailed routing: the ECO of that commit had taken hold to -16.7 ps on the preview
+     -
+     -
+     -
+     - 0
+     -
+     - 60,376 synthesized
+     -
+   * - :doc:`r18_release12`, runs 18 and 19
+     - 6384676
+     - GDS from empty folders, whole sign-off run, SIGNOFF PASS, recorded; byte-identical; release 1.2
+     - +9.0 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,376 synthesized, 63,816 placed
+     - 9,388 (sign-off)

@@ -7,17 +7,17 @@ nfu,bench_quarter_to_ns,45650
 nfu,bench_row_pass_cycles,1024
 nfu,bench_workload_from_ns,10991
 nfu,bench_workload_to_ns,128700
-nfu,cell_area_um2,9342.19
+nfu,cell_area_um2,9387.8
 nfu,core_area_um2,20818.2
 nfu,die_area_um2,21556.8
 nfu,excepted_endpoints,660
 nfu,exceptions,10
-nfu,hold_slack_ns,0.006387
+nfu,hold_slack_ns,0.003905
 nfu,max_delays_ns,15.8889
 nfu,period_ns,0.888889
-nfu,power_mw,47.1978
+nfu,power_mw,47.3041
 nfu,row_pass_lane_cycles,1024
-nfu,setup_slack_ns,0.010149
+nfu,setup_slack_ns,0.009016
 nfu,synth_cells,60376
 nfu,timed_endpoints,42118
-nfu,wire_length_um,374583
+nfu,wire_length_um,373613
