@@ -18,6 +18,15 @@ of 6384676 next to the locked limits, on run 18's build folder, beside run
 18's own sign-off run. Two earlier builds of 82a3d63 were stopped in detailed
 routing, when its ECO was seen to lose hold (below).
 
+Run 18 took 176 minutes and run 19 175, side by side with each other and,
+until the ECO, with the probes below. Both made every target of ``make -k
+signoff``: SIGNOFF PASS with 27 checks passed and ``signoff/pending`` empty,
+and every check of the project's own passed (floorplan 58 of 58, SLVT 8.9%,
+gated flops 94.2%, scan shift 8 of 8, check-views, slew margin, the reset X
+check, the power ratios and the limb run of 525,481 cycles). The release run
+took 49 minutes and ended in SIGNOFF PASS with 29 checks passed, ``lock`` and
+``record`` among them.
+
 The ECO stop
 ------------
 
@@ -431,6 +440,4 @@ already meets the margin (see *The ECO stop*). The gated share falls by the
 35 spare registers, which the free-running register tree clocks. The idle and
 quarter-rate ratios rose by 0.5 and 0.4 point on a full load of 19.08 mW
 against 18.98 mW; how much of that the spare registers' clock takes was not
-measured apart. The ratios were measured by ``scripts/power_ratios.py`` from
-the release worktree on run 18's build folder, with an output folder of their
-own, beside run 18's ``make power-ratios``.
+measured apart. ``make power-ratios`` gave these figures in both runs.
