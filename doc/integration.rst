@@ -424,7 +424,7 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 14
+     - Run 18
      - What it means for you
    * - Pessimism of the timing models
      - outputs' worst setup slack 18.5 ps (SS) and 12.2 ps (FF) below the
