@@ -133,14 +133,18 @@ $(FINAL_GDS): $(BUILD_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/final.def --out $@
 
 # Hand-off views, each timing corner in a session of its own, the two side by side
-views: $(FINAL_DB) $(FINAL_GDS)
-	rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/views_slow.log flow/views.tcl > $(BUILD_DIR)/views_slow.out 2>&1 & slow=$$!; \
-	  VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/views_fast.log flow/views.tcl > $(BUILD_DIR)/views_fast.out 2>&1; fast=$$?; \
-	  wait $$slow; slow=$$?; tail -n 5 $(BUILD_DIR)/views_slow.out $(BUILD_DIR)/views_fast.out; \
+define write_views
+	rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	VIEW_CORNER=slow BUILD_DIR=$(1) $(OPENROAD) -log $(1)/views_slow.log flow/views.tcl > $(1)/views_slow.out 2>&1 & slow=$$!; \
+	  VIEW_CORNER=fast BUILD_DIR=$(1) $(OPENROAD) -log $(1)/views_fast.log flow/views.tcl > $(1)/views_fast.out 2>&1; fast=$$?; \
+	  wait $$slow; slow=$$?; tail -n 5 $(1)/views_slow.out $(1)/views_fast.out; \
 	  test $$slow -eq 0 -a $$fast -eq 0
-	cp $(FINAL_GDS) $(VIEWS_DIR)/nfu.gds
+	cp $(1)/final.gds $(1)/views/nfu.gds
+endef
+
+views: $(FINAL_DB) $(FINAL_GDS)
+	$(call write_views,$(BUILD_DIR))
 
 # Read the views back, each corner's model against the block's own port paths
 check-views: views
@@ -171,11 +175,15 @@ scan-sim: $(PLACE_DB)
 	python3 scripts/scan_shift_sim.py --odb $(PLACE_DB)
 
 # Checks on the final layout
+define check_final
+	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_floorplan_final.log scripts/check_floorplan.tcl
+	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_vt_final.log scripts/check_vt_share.tcl
+	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_gating_final.log scripts/check_gated_flops.tcl
+	python3 scripts/scan_shift_sim.py --odb $(1)/final.odb
+endef
+
 check-final: $(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_final.log scripts/check_floorplan.tcl
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_vt_final.log scripts/check_vt_share.tcl
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(BUILD_DIR)/check_gating_final.log scripts/check_gated_flops.tcl
-	python3 scripts/scan_shift_sim.py --odb $(FINAL_DB)
+	$(call check_final,$(BUILD_DIR))
 
 # Bump feed points for the drop analysis, rewritten from the grid
 bumps: $(PDN_DB)
@@ -247,9 +255,127 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # Whole-limb bench run, kept out of CI for its length
+define limb_run
+	@mkdir -p $(2)
+	verilator -j $(NUM_THREADS) --binary --timing -Wno-fatal --top-module nfu_tb -I$(1)/rtl $(1)/rtl/nfu_pkg.sv \
+	  $(1)/rtl/*.sv rtl/models/*.v tb/models/*.v $(1)/tb/*.sv --Mdir $(2)
+	$(2)/Vnfu_tb +test=limb +period_ns=0.888889
+endef
+
 .PHONY: limb
 limb:
-	@mkdir -p build/limb
-	verilator -j $(NUM_THREADS) --binary --timing -Wno-fatal --top-module nfu_tb -Irtl rtl/nfu_pkg.sv \
-	  rtl/*.sv rtl/models/*.v tb/models/*.v tb/*.sv --Mdir build/limb
-	build/limb/Vnfu_tb +test=limb +period_ns=0.888889
+	$(call limb_run,.,build/limb)
+
+# Revision 2 of the register map, a metal-only change of release 1.2's layout on its
+# spare cells. The RTL and bench changes stand in eco/revision.patch, applied to a copy.
+REV_DIR := build/nfu_rev
+REV_SRC := $(REV_DIR)/src
+REV_SOURCE := $(REV_SRC)/rtl/regs.sv
+REV_SYNTH := $(REV_DIR)/1_synth.v
+REV_PATCH_DB := $(REV_DIR)/1_patch.odb
+REV_FINAL_DB := $(REV_DIR)/final.odb
+REV_GDS := $(REV_DIR)/final.gds
+
+.PHONY: rev-source rev-synth rev-patch rev-route rev-gds rev-views rev-check-views rev-slew-margin rev-masks \
+  rev-check-final rev-xsim rev-power-ratios rev-limb rev-signoff rev-signoff-run rev-bench rev-picture
+
+rev-source: $(REV_SOURCE)
+rev-synth: $(REV_SYNTH)
+rev-patch: $(REV_PATCH_DB)
+rev-route: $(REV_FINAL_DB)
+rev-gds: $(REV_GDS)
+
+# Inputs of each revision stage, by content
+rev_source_INPUTS := eco/revision.patch $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst)
+rev_synth_INPUTS := eco/revision.patch $(RTL_FILES) flow/synth.tcl $(SETTINGS)
+rev_patch_INPUTS := $(FINAL_DB) eco/patch.tcl $(LAYOUT_SETTINGS)
+rev_route_INPUTS := $(REV_PATCH_DB) eco/route_scratch.tcl eco/route.tcl eco/route_merge.tcl $(LAYOUT_SETTINGS)
+rev_gds_INPUTS := $(REV_FINAL_DB) flow/stream_gds.py
+
+$(REV_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $* inputs changed"; fi
+
+$(REV_DIR)/rev_patch.sha256: $(FINAL_DB)
+$(REV_DIR)/rev_route.sha256: $(REV_PATCH_DB)
+$(REV_DIR)/rev_gds.sha256: $(REV_FINAL_DB)
+
+# Copy the RTL and bench and apply the revision
+$(REV_SOURCE): $(REV_DIR)/rev_source.sha256
+	rm -rf $(REV_SRC)
+	@mkdir -p $(REV_SRC)
+	cp -r rtl tb $(REV_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(REV_SRC) < eco/revision.patch
+	ln -s $(CURDIR)/flow $(REV_SRC)/flow
+
+# Synthesize the revised RTL with the release's script, from the copy
+$(REV_SYNTH): $(REV_DIR)/rev_synth.sha256 $(REV_SOURCE)
+	cd $(REV_SRC) && BUILD_DIR=$(CURDIR)/$(REV_DIR) $(YOSYS) -q -l $(CURDIR)/$(REV_DIR)/1_synth.log -c flow/synth.tcl
+
+# Patch release 1.2's final layout on its spare cells. The floorplan and pin order stay
+# the release's, and the checks read them from here.
+$(REV_PATCH_DB): $(REV_DIR)/rev_patch.sha256
+	ln -sf ../nfu/3_floorplan.odb $(REV_DIR)/3_floorplan.odb
+	ln -sf ../nfu/3_pin_order.csv $(REV_DIR)/3_pin_order.csv
+	BUILD_DIR=$(REV_DIR) BASE_DIR=$(BUILD_DIR) $(OPENROAD) -log $(REV_DIR)/1_patch.log eco/patch.tcl
+
+# Route the changed nets in a scratch layout and copy their wires into the patched one.
+# An attempt that finds held wires in the way names them, and the next routes them too.
+$(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
+	rm -f $(REV_DIR)/2_released_nets.txt
+	@touch $(REV_DIR)/2_released_nets.txt
+	for attempt in 1 2 3; do \
+	  released=$$(wc -l < $(REV_DIR)/2_released_nets.txt); \
+	  BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/2_scratch_$$attempt.log eco/route_scratch.tcl || exit 1; \
+	  if BUILD_DIR=$(REV_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(REV_DIR)/2_route_$$attempt.log eco/route.tcl; then \
+	    break; fi; \
+	  if [ $$attempt -eq 3 ] || [ $$(wc -l < $(REV_DIR)/2_released_nets.txt) -eq $$released ]; then exit 1; fi; \
+	done
+	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/3_merge.log eco/route_merge.tcl
+
+$(REV_GDS): $(REV_DIR)/rev_gds.sha256
+	$(PYTHON_EXE) flow/stream_gds.py --def $(REV_DIR)/final.def --out $@
+
+rev-views: $(REV_FINAL_DB) $(REV_GDS)
+	$(call write_views,$(REV_DIR))
+
+rev-check-views: rev-views
+	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/check_views.log scripts/check_views.tcl
+
+rev-slew-margin: rev-views
+	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/clock_slew_margin.log scripts/clock_slew_margin.tcl
+
+rev-check-final: $(REV_FINAL_DB)
+	$(call check_final,$(REV_DIR))
+
+rev-xsim: $(REV_SYNTH)
+	python3 scripts/xsim_reset.py --rtl $(REV_SRC)/rtl --netlist $(REV_SYNTH) --work $(REV_DIR)/xsim
+
+rev-power-ratios: $(REV_GDS) $(REV_SOURCE)
+	python3 scripts/power_ratios.py -j $(NUM_THREADS) --config signoff/nfu_rev.toml \
+	  --out build/signoff/power_rev --report $(REV_DIR)/reports/power_ratios.rpt
+
+rev-limb: $(REV_SOURCE)
+	$(call limb_run,$(REV_SRC),build/limb_rev)
+
+# Layers that differ between release 1.2's GDS and the revision's
+rev-masks: $(FINAL_GDS) $(REV_GDS)
+	$(PYTHON_EXE) scripts/gds_xor.py --base $(FINAL_GDS) --revision $(REV_GDS) \
+	  --report $(REV_DIR)/reports/masks.rpt --threads $(NUM_THREADS)
+
+# The revision's sign-off and own checks, on top of release 1.2's build
+rev-signoff: rev-signoff-run rev-check-final rev-check-views rev-slew-margin rev-xsim rev-power-ratios rev-limb rev-masks
+
+rev-signoff-run: bumps $(REV_GDS) rev-views $(REV_SYNTH)
+	signoff run signoff/nfu_rev.toml -j $(NUM_THREADS) --out build/signoff/nfu_rev $(SIGNOFF_ARGS)
+
+# The revision's bench, for CI
+rev-bench: $(REV_SOURCE)
+	signoff run signoff/nfu_rev.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/ci_rev
+
+# Picture of the revision's layout with the spares in use marked
+rev-picture: $(REV_FINAL_DB)
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REV_FINAL_DB) PICTURE_PNG=$(REV_DIR)/layout.png \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	magick $(REV_DIR)/layout.png -resize 600x -colors 32 runs/layout.png

@@ -430,8 +430,9 @@ listed read 0 and ignore writes. An access to any other address ends with
    * - 0x00
      - ``CAPABILITY``
      - RO
-     - 0x0001_0041
-     - 3:0 butterfly lanes (1), 7:4 sampler lanes (4), 23:16 version (1)
+     - 0x0002_0041
+     - 3:0 butterfly lanes (1), 7:4 sampler lanes (4), 23:16 version (2;
+       1 in release 1.2)
    * - 0x04
      - ``CONTROL``
      - RW
@@ -468,7 +469,8 @@ listed read 0 and ignore writes. An access to any other address ends with
      - ``TABLE_INDEX``
      - RW
      - 0
-     - 6:0 sampler table entry
+     - 6:0 sampler table entry. Writes are refused while the tables are
+       locked (version 2)
    * - 0x20
      - ``TABLE_LOW``
      - RW
@@ -496,10 +498,39 @@ and the access ends with ``cfg_err``. ``tables_locked`` is set from the start
 of pass 1 until its last table walk has ended. A table write that meets the
 start of pass 1 in the same cycle is refused.
 
+In version 2 of the register map a write to ``TABLE_INDEX`` is locked with the
+tables in the same way. While ``STATUS.tables_locked`` is set, or in the cycle
+in which pass 1 starts, it is refused as a ``TABLE_HIGH`` write is:
+``TABLE_INDEX`` keeps its value, ``ERROR.table_refused`` is set and the access
+ends with ``cfg_err``. A host then learns at the first write of a table load
+that the tables are locked. Reads of ``TABLE_INDEX`` are the same in both
+versions.
+
 ``EVENT.pass1_done`` and ``EVENT.pass2_done`` are set when a pass has sent its
 last result row. ``cfg_irq`` is high while any bit of ``ERROR`` or ``EVENT``
 is set together with its enable in ``IRQ_ENABLE``. It follows the registers
 by up to 4 ``cfg_clk`` cycles.
+
+Versions of the register map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two versions of the block exist, and ``CAPABILITY.version`` tells them apart.
+Everything else in this document holds for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Release
+     - ``CAPABILITY``
+     - Register map
+   * - 1.2
+     - 0x0001_0041
+     - A write to ``TABLE_INDEX`` is always carried out.
+   * - 1.3
+     - 0x0002_0041
+     - A write to ``TABLE_INDEX`` is refused while the tables are locked, as
+       above. Release 1.3 is a metal-only revision of release 1.2's layout.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -515,7 +546,8 @@ the compute clock and back.
 reasons:
 
 - the address is not in the register map;
-- a refused write to ``FLOOD_WIDTH`` or ``TABLE_HIGH``;
+- a refused write to ``FLOOD_WIDTH`` or ``TABLE_HIGH``, or in version 2 to
+  ``TABLE_INDEX``;
 - the compute domain was in reset while the access was open.
 
 A write that ends with ``cfg_err`` because of a compute reset may or may not

@@ -700,6 +700,65 @@ slack than that needs a spare nearer to it. The floorplan check counts the
 spares by kind, confirms their ties, open outputs and ``dont_touch`` gates,
 and measures the farthest point of the rows from a spare of each kind.
 
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is version 2 of the register map (interface, *Registers*), made
+as a metal-only change of release 1.2's final layout. Every cell, the clock
+tree, the scan chains, the pins and the fill stay where release 1.2 put them,
+so the base-layer masks of release 1.2 are used again. The RTL, the model and
+the bench of release 1.2 stay as they are in ``rtl/``, ``model/`` and
+``tb/``, and ``make`` still rebuilds release 1.2 from them. The revision's
+RTL and bench changes stand in ``eco/revision.patch``, which the make targets
+apply to a copy in the build folder. The model has no register map, so it
+needs no change.
+
+The revised RTL is synthesized with the release's script, and that netlist
+is the revision's reference for equivalence. The logic that differs is
+small, and ``eco/patch.tcl`` makes it on spare cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Gates
+   * - ``TABLE_INDEX`` load enable
+     - Release 1.2 loads the index on a write to 0x1C, or on an unlocked
+       write to 0x24, in the complementary nets ``u_regs._354_`` and
+       ``u_regs._347_``. Two ``nand2`` spares form the decode of either
+       address, an ``aoi22`` spare (used as a NAND of the unlocked write and
+       that decode) and an ``inv`` spare form the new enable and its
+       complement, and the enable's 14 loads move to them.
+   * - ``ERROR.table_refused`` and ``cfg_err``
+     - The refusal terms (``u_regs._697_`` and ``u_regs._913_``) take the
+       decode of either address in place of the decode of 0x24.
+   * - ``CAPABILITY`` bit 16
+     - The read-data gate ``u_regs._981_`` takes the 0x0C decode in place
+       of the 0x0_ decode, which drops the 0x00 term. No gate is used.
+   * - ``CAPABILITY`` bit 17
+     - An ``aoi22`` spare and an ``inv`` spare add the 0x00 decode to the
+       bit, ahead of the buffer that feeds its read-data register.
+
+Each spare is taken from the group nearest the cell that its logic drives:
+the enable and refusal logic from group 1_2, next to the register map, and
+the bit 17 logic from group 1_3, 1.2 um from the read-data buffer. Six
+spares are used, and the rest stay tied.
+
+Only the nets whose pins changed are routed again. They ran on M2 to M4 in
+release 1.2, so the route is held to M2 to M4, and the revision changes the
+masks of V1, M2, V2, M3, V3 and M4 alone. The via enclosures on M1 lie within
+the cells' pins, and M5 to M9 and every base layer are unchanged. The route
+runs in a scratch copy of the layout in which every other net is a special
+net with its wires as fixed shapes, so the router neither moves a held wire
+nor looks for access to a held pin, which is where incremental routes on the
+database itself stopped (DRT-1231). A held wire that leaves a used spare's
+pin no access is named by the router's violation, and the next attempt routes
+that net as well. The routed wires are then copied into the patched layout.
+The sign-off configuration ``signoff/nfu_rev.toml`` keeps ports, placement,
+base layers, clock tree, pins, pin order and outline against release 1.2's
+``final.odb`` and allows wires to differ on those six layers only.
+
 Budgets
 -------
 

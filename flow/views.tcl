@@ -120,23 +120,35 @@ if { $corner eq "slow" } {
   close $stream
   puts "views: wrote nfu.lef, nfu.v and nfu_pins.csv with [llength $rows] signal pins"
 
-  # Write the spare cells with their places, for metal-only changes
+  # Write the spare cells with their places, for metal-only changes. Once a revision
+  # wires some of them, a last column tells the spares in use from the free ones.
   set spares {}
+  set in_use 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [string match spare_* [$inst getName]] } {
       set box [$inst getBBox]
-      lappend spares [format "%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] \
-        [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      set state free
+      set output [$inst getFirstOutput]
+      if { ![string match spare_tie_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+           && [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] > 1 } {
+        set state used
+        incr in_use
+      }
+      lappend spares [list [format "%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] $state]
     }
   }
   if { ![llength $spares] } {
     error "views: final.odb has no spare cells"
   }
   set stream [open $views_dir/nfu_spares.csv w]
-  puts $stream "instance,cell,orientation,x_um,y_um"
-  puts $stream [join [lsort $spares] "\n"]
+  puts $stream [expr {$in_use ? "instance,cell,orientation,x_um,y_um,state" : "instance,cell,orientation,x_um,y_um"}]
+  foreach entry [lsort -index 0 $spares] {
+    lassign $entry row state
+    puts $stream [expr {$in_use ? "$row,$state" : $row}]
+  }
   close $stream
-  puts "views: wrote nfu_spares.csv with [llength $spares] spare cells"
+  puts "views: wrote nfu_spares.csv with [llength $spares] spare cells, $in_use in use"
 }
 
 # Extract the routed wires with the platform's rules

@@ -488,6 +488,7 @@ foreach {kind cell count} $spare_group {
   dict set spare_kinds $kind [list $cell $count]
 }
 set found [dict create]
+set used [dict create]
 set sites [dict create]
 set loose {}
 foreach inst [$block getInsts] {
@@ -510,6 +511,18 @@ foreach inst [$block getInsts] {
   if { $kind eq "tie" && ![$inst isDoNotTouch] } {
     lappend loose "[$inst getName] is not dont_touch"
   }
+  # Count a spare whose output drives a load as in use: its inputs are then wired, not tied
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $kind ne "tie" && [$iterm isOutputSignal] && $net ne "NULL"
+         && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+      set in_use 1
+    }
+  }
+  if { $in_use } {
+    dict incr used $kind
+  }
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} } {
       continue
@@ -517,11 +530,11 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if { [$iterm isOutputSignal] } {
-      if { $kind eq "tie" } {
-        continue
-      }
-      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
-        lappend loose "[$inst getName]/$pin drives [$net getName]"
+      continue
+    } elseif { $in_use } {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if { $driver eq "NULL" || [string match "${spare_tie}_*" [[[$driver getInst] getMaster] getName]] } {
+        lappend loose "[$inst getName]/$pin is in use but not driven by the logic"
       }
     } elseif { $pin eq "CLK" } {
       set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
@@ -547,8 +560,13 @@ dict for {kind entry} $spare_kinds {
   }
 }
 verdict [expr {![llength $short_kinds]}] spare_count "[join $counts {, }] in $groups groups[expr {[llength $short_kinds] ? "; short: [join $short_kinds {, }]" : {}}]"
+set in_use {}
+dict for {kind count} $used {
+  lappend in_use "$count $kind"
+}
+set in_use [expr {[llength $in_use] ? "; in use: [join $in_use {, }]" : ""}]
 verdict [expr {![llength $loose] && [dict size $found] > 0}] spare_ties \
-  [expr {[llength $loose] ? "[llength $loose] faults, first: [lindex $loose 0]" : [dict size $found] ? "[dict size $found] kinds, gate inputs tied low, outputs open, gates dont_touch, flops free on clk" : "no spare cells"}]
+  [expr {[llength $loose] ? "[llength $loose] faults, first: [lindex $loose 0]" : [dict size $found] ? "[dict size $found] kinds, free gates tied low with outputs open, gates dont_touch, flops free on clk$in_use" : "no spare cells"}]
 
 # Sample every fourth row every 2 um and take the farthest point from a spare of each kind
 set worst 0.0
