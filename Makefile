@@ -246,7 +246,7 @@ early: $(PLACE_DB)
 
 # The RTL sign-off needs no layout, so it runs beside the flow, two targets at a time
 CI_JOBS ?= 2
-CI_TARGETS := model-test bench check-floorplan scan-sim early
+CI_TARGETS := model-test bench rev-bench check-floorplan scan-sim early
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=line --no-print-directory $(CI_TARGETS)
@@ -321,18 +321,19 @@ $(REV_PATCH_DB): $(REV_DIR)/rev_patch.sha256
 	BUILD_DIR=$(REV_DIR) BASE_DIR=$(BUILD_DIR) $(OPENROAD) -log $(REV_DIR)/1_patch.log eco/patch.tcl
 
 # Route the changed nets in a scratch layout and copy their wires into the patched one.
-# An attempt that finds held wires in the way names them, and the next routes them too.
+# An attempt that finds held wires in the way, in the route or in the merged layout's
+# rule check, names them, and the next attempt routes them too.
 $(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
 	rm -f $(REV_DIR)/2_released_nets.txt
 	@touch $(REV_DIR)/2_released_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4; do \
 	  released=$$(wc -l < $(REV_DIR)/2_released_nets.txt); \
 	  BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/2_scratch_$$attempt.log eco/route_scratch.tcl || exit 1; \
-	  if BUILD_DIR=$(REV_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(REV_DIR)/2_route_$$attempt.log eco/route.tcl; then \
+	  if BUILD_DIR=$(REV_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(REV_DIR)/2_route_$$attempt.log eco/route.tcl \
+	    && BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/3_merge_$$attempt.log eco/route_merge.tcl; then \
 	    break; fi; \
-	  if [ $$attempt -eq 3 ] || [ $$(wc -l < $(REV_DIR)/2_released_nets.txt) -eq $$released ]; then exit 1; fi; \
+	  if [ $$attempt -eq 4 ] || [ $$(wc -l < $(REV_DIR)/2_released_nets.txt) -eq $$released ]; then exit 1; fi; \
 	done
-	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/3_merge.log eco/route_merge.tcl
 
 $(REV_GDS): $(REV_DIR)/rev_gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(REV_DIR)/final.def --out $@

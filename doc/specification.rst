@@ -747,8 +747,9 @@ spares are used, and the rest stay tied.
 
 Only the nets whose pins changed are routed again. They ran on M2 to M4 in
 release 1.2, so the route is held to M2 to M4, and the revision changes the
-masks of V1, M2, V2, M3, V3 and M4 alone. The via enclosures on M1 lie within
-the cells' pins, and M5 to M9 and every base layer are unchanged. The route
+masks of M1, V1, M2, V2, M3, V3 and M4. M1 changes only where the M1
+enclosure of a V1 via that was added or removed reaches past the pin that it
+lands on. Every layer from V4 up, and every base layer, is release 1.2's. The route
 runs in a scratch copy of the layout in which every other net is a special
 net with its wires as fixed shapes, so the router neither moves a held wire
 nor looks for access to a held pin, which is where incremental routes on the
@@ -757,7 +758,7 @@ pin no access is named by the router's violation, and the next attempt routes
 that net as well. The routed wires are then copied into the patched layout.
 The sign-off configuration ``signoff/nfu_rev.toml`` keeps ports, placement,
 base layers, clock tree, pins, pin order and outline against release 1.2's
-``final.odb`` and allows wires to differ on those six layers only.
+``final.odb``, and holds the wires of V4 to M9 as they were.
 
 Budgets
 -------

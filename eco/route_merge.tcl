@@ -140,6 +140,77 @@ foreach net [$block getNets] {
 if { [llength $unrouted] } {
   error "merge: [llength $unrouted] nets have no wire, first [lindex $unrouted 0]"
 }
+# Check the rules around the routed nets with the router's own checker, which takes every
+# wire here as a regular one. The scratch route took the held wires as special nets and
+# did not hold its new wires to their corner spacing (u_regs._462_ came to 0.0 um of a
+# corner of net4071 on M2). A held net met so is routed again in the next attempt.
+set routed_box {}
+foreach name $routed {
+  set wire [[$block findNet $name] getWire]
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iterator begin $wire
+  while { [$path_iterator getNextPath $path] } {
+    while { [$path_iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if { ![llength $routed_box] } {
+        set routed_box $box
+      }
+      lassign $routed_box x0 y0 x1 y1
+      set routed_box [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+        [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+    }
+  }
+}
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+lassign $routed_box x0 y0 x1 y1
+set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+set drc_report $report_dir/merge_drc.rpt
+file delete -force $drc_report
+drt::check_drc -box $check_box -output_file $drc_report -marker_name merge
+set new_violations 0
+set blocking {}
+set stream [open $drc_report]
+set lines [split [read $stream] "\n"]
+close $stream
+foreach line $lines {
+  if { ![regexp {srcs:(.*)} $line -> sources] } {
+    continue
+  }
+  set names [regexp -all -inline {net:\S+} $sources]
+  set touched 0
+  foreach entry $names {
+    if { [lsearch -exact $routed [string range $entry 4 end]] >= 0 } {
+      set touched 1
+    }
+  }
+  if { !$touched } {
+    continue
+  }
+  incr new_violations
+  foreach entry $names {
+    set name [string range $entry 4 end]
+    if { [lsearch -exact $routed $name] < 0 && [lsearch -exact $blocking $name] < 0 } {
+      lappend blocking $name
+    }
+  }
+}
+puts "merge: $new_violations violations on the routed nets within $check_box, [llength $blocking] against held nets"
+if { [llength $blocking] } {
+  set stream [open $build_dir/2_released_nets.txt a]
+  foreach name $blocking {
+    puts "merge: the held wire of $name meets a routed net, route it in the next attempt"
+    puts $stream $name
+  }
+  close $stream
+  error "merge: [llength $blocking] held nets meet the routed nets, route again"
+}
+if { $new_violations } {
+  error "merge: $new_violations violations on the routed nets, see $drc_report"
+}
+
 set antenna_nets [check_antennas -report_file $report_dir/merge_antenna.rpt]
 if { $antenna_nets > 0 } {
   error "merge: $antenna_nets nets break antenna rules, see $report_dir/merge_antenna.rpt"

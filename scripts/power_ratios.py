@@ -12,6 +12,7 @@ LIMITS = {"quarter": 0.40, "idle": 0.15}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("-j", dest="cores", default="4")
+parser.add_argument("--config", default="signoff/nfu.toml", help="sign-off configuration of the layout to measure")
 parser.add_argument("--out", default="build/signoff/power")
 parser.add_argument("--report", default="build/nfu/reports/power_ratios.rpt")
 parser.add_argument("--quarter-run", default="quarter", help="bench run measured against the quarter-rate limit")
@@ -23,7 +24,7 @@ def start_run(run):
     # Measure one bench run's window with the sign-off power check
     out = os.path.join(args.out, run)
     print(f"power: measuring test={run} on the final netlist", flush=True)
-    command = ["signoff", "run", "signoff/nfu.toml", "-j", args.cores, "--only", "power",
+    command = ["signoff", "run", args.config, "-j", args.cores, "--only", "power",
                "-D", f"power_run={run}", "--out", out]
     return subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 

@@ -13,5 +13,5 @@ gds = "build/nfu_rev/final.gds"
 [frozen]
 start = "build/nfu/final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "the revision wires spare cells on the via and metal layers up to M4 that the changed nets used, and keeps every cell, the clock tree and the pins"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the revision wires spare cells and routes its changed nets on M2 to M4 alone, and keeps every cell, the clock tree, the pins and every layer above M4"
