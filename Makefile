@@ -321,18 +321,20 @@ $(REV_PATCH_DB): $(REV_DIR)/rev_patch.sha256
 	BUILD_DIR=$(REV_DIR) BASE_DIR=$(BUILD_DIR) $(OPENROAD) -log $(REV_DIR)/1_patch.log eco/patch.tcl
 
 # Route the changed nets in a scratch layout and copy their wires into the patched one.
-# An attempt that finds held wires in the way, in the route or in the merged layout's
-# rule check, names them, and the next attempt routes them too.
+# An attempt that finds a held wire on a spare's pin names it, and the next attempt
+# routes that net too. One whose new wires break a rule against a held wire in the merged
+# layout names the place, and the next attempt keeps its new wires off it.
 $(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
-	rm -f $(REV_DIR)/2_released_nets.txt
-	@touch $(REV_DIR)/2_released_nets.txt
+	rm -f $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt
+	@touch $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt
 	for attempt in 1 2 3 4; do \
-	  released=$$(wc -l < $(REV_DIR)/2_released_nets.txt); \
+	  released=$$(cat $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt | wc -l); \
 	  BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/2_scratch_$$attempt.log eco/route_scratch.tcl || exit 1; \
 	  if BUILD_DIR=$(REV_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(REV_DIR)/2_route_$$attempt.log eco/route.tcl \
 	    && BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/3_merge_$$attempt.log eco/route_merge.tcl; then \
 	    break; fi; \
-	  if [ $$attempt -eq 4 ] || [ $$(wc -l < $(REV_DIR)/2_released_nets.txt) -eq $$released ]; then exit 1; fi; \
+	  if [ $$attempt -eq 4 ] || [ $$(cat $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt | wc -l) -eq $$released ]; then \
+	    exit 1; fi; \
 	done
 
 $(REV_GDS): $(REV_DIR)/rev_gds.sha256

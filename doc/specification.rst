@@ -755,7 +755,13 @@ net with its wires as fixed shapes, so the router neither moves a held wire
 nor looks for access to a held pin, which is where incremental routes on the
 database itself stopped (DRT-1231). A held wire that leaves a used spare's
 pin no access is named by the router's violation, and the next attempt routes
-that net as well. The routed wires are then copied into the patched layout.
+that net as well, if its wires lie on M2 to M4. The routed wires are then
+copied into the patched layout, and the router's rule checker reads the
+merged layout around the changed nets, where every wire is a regular one
+again. The router does not hold a new wire to the corner spacing of a special
+net's corner, so this check can find a gap that the route did not see, and
+the next attempt keeps its new wires out of that gap with a routing blockage
+in the scratch layout. The make target runs up to four attempts.
 The sign-off configuration ``signoff/nfu_rev.toml`` keeps ports, placement,
 base layers, clock tree, pins, pin order and outline against release 1.2's
 ``final.odb``, and holds the wires of V4 to M9 as they were.

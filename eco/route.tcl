@@ -60,6 +60,32 @@ if { [file exists $drc_report] } {
   }
   close $stream
 }
+
+# A held net is routed again only where its wires lie within the route's layers, since its
+# route would otherwise change a mask above them
+set route_layers {}
+set in_range 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getName] eq $route_bottom_layer } {
+    set in_range 1
+  }
+  if { $in_range } {
+    lappend route_layers [$layer getName]
+  }
+  if { [$layer getName] eq $route_top_layer } {
+    break
+  }
+}
+foreach name $blocking {
+  foreach special_wire [[$block findNet $name] getSWires] {
+    foreach box [$special_wire getWires] {
+      set layer [expr {[$box isVia] ? [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getTopLayer] : [$box getTechLayer]}]
+      if { [$layer getName] ni $route_layers } {
+        error "route: the held wire of $name blocks a routed net, and runs on [$layer getName], outside $route_bottom_layer to $route_top_layer"
+      }
+    }
+  }
+}
 if { [llength $blocking] } {
   set stream [open $build_dir/2_released_nets.txt a]
   foreach name $blocking {

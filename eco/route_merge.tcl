@@ -141,16 +141,16 @@ if { [llength $unrouted] } {
   error "merge: [llength $unrouted] nets have no wire, first [lindex $unrouted 0]"
 }
 # Check the rules around the routed nets with the router's own checker, which takes every
-# wire here as a regular one. The scratch route took the held wires as special nets and
-# did not hold its new wires to their corner spacing (u_regs._462_ came to 0.0 um of a
-# corner of net4071 on M2). A held net met so is routed again in the next attempt.
+# wire here as a regular one. The scratch route takes the held wires as special nets and
+# does not hold its new wires to their corner spacing (u_regs._462_ came to a corner of
+# net4071 on M2). Each such place becomes a routing blockage of the scratch layout in the
+# next attempt, so that the held wire stays as it is.
 set routed_box {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach name $routed {
-  set wire [[$block findNet $name] getWire]
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $path_iterator begin $wire
+  $path_iterator begin [[$block findNet $name] getWire]
   while { [$path_iterator getNextPath $path] } {
     while { [$path_iterator getNextShape $path_shape] } {
       set shape [$path_shape cget -shape]
@@ -164,51 +164,51 @@ foreach name $routed {
     }
   }
 }
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {2 * $dbu}]
 lassign $routed_box x0 y0 x1 y1
 set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 set drc_report $report_dir/merge_drc.rpt
 file delete -force $drc_report
 drt::check_drc -box $check_box -output_file $drc_report -marker_name merge
-set new_violations 0
-set blocking {}
 set stream [open $drc_report]
 set lines [split [read $stream] "\n"]
 close $stream
+set new_violations {}
+set keepouts {}
+set type ""
+set touched 0
 foreach line $lines {
-  if { ![regexp {srcs:(.*)} $line -> sources] } {
+  if { [regexp {^violation type: (.*)} $line -> type] } {
     continue
   }
-  set names [regexp -all -inline {net:\S+} $sources]
-  set touched 0
-  foreach entry $names {
-    if { [lsearch -exact $routed [string range $entry 4 end]] >= 0 } {
-      set touched 1
-    }
-  }
-  if { !$touched } {
+  if { [regexp {srcs:(.*)} $line -> sources] } {
+    set names [lmap entry [regexp -all -inline {net:\S+} $sources] { string range $entry 4 end }]
+    set touched [llength [lmap name $names { expr {[lsearch -exact $routed $name] >= 0 ? $name : [continue]} }]]
+    set held [expr {[llength $names] > $touched}]
     continue
   }
-  incr new_violations
-  foreach entry $names {
-    set name [string range $entry 4 end]
-    if { [lsearch -exact $routed $name] < 0 && [lsearch -exact $blocking $name] < 0 } {
-      lappend blocking $name
+  if { $touched && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx0 by0 bx1 by1 layer] } {
+    lappend new_violations "$type on $layer at ($bx0, $by0)"
+    if { $held } {
+      lappend keepouts [list $layer [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+        [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]]
     }
+    set touched 0
   }
 }
-puts "merge: $new_violations violations on the routed nets within $check_box, [llength $blocking] against held nets"
-if { [llength $blocking] } {
-  set stream [open $build_dir/2_released_nets.txt a]
-  foreach name $blocking {
-    puts "merge: the held wire of $name meets a routed net, route it in the next attempt"
-    puts $stream $name
+puts "merge: [llength $new_violations] violations on the routed nets within $check_box, [llength $keepouts] against held wires"
+if { [llength $keepouts] } {
+  set stream [open $build_dir/2_keepouts.txt a]
+  foreach keepout $keepouts {
+    puts "merge: a routed net meets a held wire at [lrange $keepout 1 end] on [lindex $keepout 0], kept out in the next attempt"
+    puts $stream $keepout
   }
   close $stream
-  error "merge: [llength $blocking] held nets meet the routed nets, route again"
+  error "merge: [llength $keepouts] violations against held wires, route again"
 }
-if { $new_violations } {
-  error "merge: $new_violations violations on the routed nets, see $drc_report"
+if { [llength $new_violations] } {
+  error "merge: violations on the routed nets: [join $new_violations {, }]"
 }
 
 set antenna_nets [check_antennas -report_file $report_dir/merge_antenna.rpt]

@@ -53,26 +53,39 @@ foreach net $held {
     set special_wire [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
     while { [$path_iterator getNextPath $path] } {
-    while { [$path_iterator getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
+      while { [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set origin [$shape getViaXY]
+          odb::dbSBox_create $special_wire $via [lindex $origin 0] [lindex $origin 1] STRIPE
+        } else {
+          odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] STRIPE
         }
-        set origin [$shape getViaXY]
-        odb::dbSBox_create $special_wire $via [lindex $origin 0] [lindex $origin 1] STRIPE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] STRIPE
+        incr shapes
       }
-      incr shapes
-    }
     }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
 }
 puts "route: $shapes shapes of [llength $held] nets made special"
+
+# Keep new wires out of the gaps where an earlier attempt met a held wire. The router does
+# not hold its new wires to the corner spacing of a special net's corner (u_regs._462_
+# came to a corner of net4071 on M2), and the merged layout's rule check finds them.
+if { [file exists $build_dir/2_keepouts.txt] } {
+  set stream [open $build_dir/2_keepouts.txt]
+  foreach keepout [split [string trim [read $stream]] "\n"] {
+    lassign $keepout layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    puts "route: $layer kept out at $x0 $y0 $x1 $y1"
+  }
+  close $stream
+}
 
 write_def $build_dir/2_scratch.def
