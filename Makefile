@@ -277,7 +277,8 @@ REV_FINAL_DB := $(REV_DIR)/final.odb
 REV_GDS := $(REV_DIR)/final.gds
 
 .PHONY: rev-source rev-synth rev-patch rev-route rev-gds rev-views rev-check-views rev-slew-margin rev-masks \
-  rev-check-final rev-xsim rev-power-ratios rev-limb rev-signoff rev-signoff-run rev-bench rev-picture
+  rev-check-final rev-xsim rev-power-ratios rev-limb rev-signoff rev-signoff-run rev-bench rev-picture \
+  rev-spare-paths
 
 rev-source: $(REV_SOURCE)
 rev-synth: $(REV_SYNTH)
@@ -362,13 +363,19 @@ rev-power-ratios: $(REV_GDS) $(REV_SOURCE)
 rev-limb: $(REV_SOURCE)
 	$(call limb_run,$(REV_SRC),build/limb_rev)
 
+# Setup and hold through the spares in use, at SS and FF on the views' parasitics
+rev-spare-paths: rev-views
+	PATHS_CORNER=slow BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/spare_paths_slow.log scripts/spare_paths.tcl
+	PATHS_CORNER=fast BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/spare_paths_fast.log scripts/spare_paths.tcl
+
 # Layers that differ between release 1.2's GDS and the revision's
 rev-masks: $(FINAL_GDS) $(REV_GDS)
 	$(PYTHON_EXE) scripts/gds_xor.py --base $(FINAL_GDS) --revision $(REV_GDS) \
 	  --report $(REV_DIR)/reports/masks.rpt --threads $(NUM_THREADS)
 
 # The revision's sign-off and own checks, on top of release 1.2's build
-rev-signoff: rev-signoff-run rev-check-final rev-check-views rev-slew-margin rev-xsim rev-power-ratios rev-limb rev-masks
+rev-signoff: rev-signoff-run rev-check-final rev-check-views rev-slew-margin rev-xsim rev-power-ratios rev-limb rev-masks \
+  rev-spare-paths
 
 rev-signoff-run: bumps $(REV_GDS) rev-views $(REV_SYNTH)
 	signoff run signoff/nfu_rev.toml -j $(NUM_THREADS) --out build/signoff/nfu_rev $(SIGNOFF_ARGS)

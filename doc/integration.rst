@@ -195,6 +195,111 @@ the tree and are timed like any other register, so a change that uses one
 keeps the tree as it is. A spare register has no reset and no scan, so give it
 a synchronous reset through a spare gate where the change needs one.
 
+Release 1.3
+-----------
+
+Release 1.3 is version 2 of the register map, made on release 1.2's layout by
+metal and via changes alone (specification, section *Metal-only revision*).
+It differs from release 1.2 in two places of the register map (interface,
+section *Registers*):
+
+- A write to ``TABLE_INDEX`` while ``STATUS.tables_locked`` is set, or in the
+  cycle in which pass 1 starts, is refused as a ``TABLE_HIGH`` write is.
+- ``CAPABILITY`` reads 0x0002_0041 (version 2), where release 1.2 reads
+  0x0001_0041.
+
+``make rev-route rev-gds rev-views`` builds it in ``build/nfu_rev/`` from
+release 1.2's ``build/nfu/final.odb``, and ``make rev-signoff`` signs it off.
+Its views are the same files as release 1.2's under ``build/nfu_rev/views/``.
+The LEF and the pin list are equal to release 1.2's, so the chip's
+floorplan and its abstract need no change, and only the GDS, netlist,
+parasitics and timing models are new.
+
+Six spares are in use, and the other 309 stay tied:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 18 32
+
+   * - Spare
+     - Cell
+     - Place (um)
+     - Function
+   * - ``spare_nand2_1_2_0``
+     - NAND2x1_ASAP7_75t_L
+     - 39.150, 59.670
+     - address is not 0x1C
+   * - ``spare_nand2_1_2_1``
+     - NAND2x1_ASAP7_75t_L
+     - 39.420, 60.480
+     - address is 0x1C or 0x24
+   * - ``spare_aoi22_1_2_0``
+     - AOI22x1_ASAP7_75t_L
+     - 39.150, 59.940
+     - no ``TABLE_INDEX`` load
+   * - ``spare_inv_1_2_0``
+     - INVx2_ASAP7_75t_L
+     - 38.934, 60.210
+     - ``TABLE_INDEX`` load
+   * - ``spare_aoi22_1_3_0``
+     - AOI22x1_ASAP7_75t_L
+     - 39.150, 83.160
+     - read data bit 17, inverted
+   * - ``spare_inv_1_3_0``
+     - INVx2_ASAP7_75t_L
+     - 38.718, 83.430
+     - read data bit 17
+
+The spares left are 68 ``inv``, 68 ``nand2``, 70 ``nor2``, 33 ``aoi22``, 35
+``dff`` and 35 ``tie``. ``nfu_spares.csv`` of the revision has a last column
+``state`` that reads ``used`` or ``free``. Groups 1_2 and 1_3 have no
+``aoi22`` left, so the next change near the register map takes one from a
+neighbouring group.
+
+The masks that differ between release 1.2's GDS and release 1.3's, from a
+layer-by-layer XOR of the two files (``make rev-masks``), all lie within
+(33.1, 58.4) to (43.4, 85.6) um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Changed area (um2)
+     - Polygons
+     - Cause
+   * - M1
+     - 0.0035
+     - 17
+     - V1 enclosures that reach past their pins
+   * - V1
+     - 0.024
+     - 74
+     - pin vias of the rerouted nets
+   * - M2
+     - 0.954
+     - 233
+     - rerouted nets
+   * - V2
+     - 0.121
+     - 374
+     - rerouted nets
+   * - M3
+     - 2.757
+     - 232
+     - rerouted nets
+   * - V3
+     - 0.060
+     - 139
+     - rerouted nets
+   * - M4
+     - 1.178
+     - 62
+     - rerouted nets
+
+Every base layer and every layer from V4 up is unchanged, so a chip that
+carries release 1.2 takes release 1.3 with new M1 to M4 and V1 to V3 masks.
+
 Clocks and port budgets
 -----------------------
 
