@@ -341,10 +341,16 @@ $(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
 $(REV_GDS): $(REV_DIR)/rev_gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(REV_DIR)/final.def --out $@
 
-rev-views: $(REV_FINAL_DB) $(REV_GDS)
+rev-views: $(REV_DIR)/views/nfu.gds
+
+$(REV_DIR)/views/nfu.gds: $(REV_FINAL_DB) $(REV_GDS)
 	$(call write_views,$(REV_DIR))
 
+# The revision keeps release 1.2's abstract and pins, so its LEF and pin list must equal those
+# of release 1.2's views, which make views writes
 rev-check-views: rev-views
+	cmp $(VIEWS_DIR)/nfu.lef $(REV_DIR)/views/nfu.lef
+	cmp $(VIEWS_DIR)/nfu_pins.csv $(REV_DIR)/views/nfu_pins.csv
 	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/check_views.log scripts/check_views.tcl
 
 rev-slew-margin: rev-views
@@ -373,11 +379,12 @@ rev-masks: $(FINAL_GDS) $(REV_GDS)
 	$(PYTHON_EXE) scripts/gds_xor.py --base $(FINAL_GDS) --revision $(REV_GDS) \
 	  --report $(REV_DIR)/reports/masks.rpt --threads $(NUM_THREADS)
 
-# The revision's sign-off and own checks, on top of release 1.2's build
+# The revision's sign-off and own checks, on top of release 1.2's build. The revision keeps
+# release 1.2's grid, whose bump feed points make signoff rewrites.
 rev-signoff: rev-signoff-run rev-check-final rev-check-views rev-slew-margin rev-xsim rev-power-ratios rev-limb rev-masks \
   rev-spare-paths
 
-rev-signoff-run: bumps $(REV_GDS) rev-views $(REV_SYNTH)
+rev-signoff-run: $(REV_GDS) rev-views $(REV_SYNTH)
 	signoff run signoff/nfu_rev.toml -j $(NUM_THREADS) --out build/signoff/nfu_rev $(SIGNOFF_ARGS)
 
 # The revision's bench, for CI
