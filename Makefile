@@ -174,12 +174,13 @@ check-gating: $(PLACE_DB)
 scan-sim: $(PLACE_DB)
 	python3 scripts/scan_shift_sim.py --odb $(PLACE_DB)
 
-# Checks on the final layout
+# Checks on the final layout. A revision keeps release 1.2's scan chains, as the scan
+# stitch reported them.
 define check_final
 	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_floorplan_final.log scripts/check_floorplan.tcl
 	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_vt_final.log scripts/check_vt_share.tcl
 	CHECK_DB=$(1)/final.odb BUILD_DIR=$(1) $(OPENROAD) -log $(1)/check_gating_final.log scripts/check_gated_flops.tcl
-	python3 scripts/scan_shift_sim.py --odb $(1)/final.odb
+	python3 scripts/scan_shift_sim.py --odb $(1)/final.odb --report $(BUILD_DIR)/reports/scan_chains.rpt
 endef
 
 check-final: $(FINAL_DB)
