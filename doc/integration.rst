@@ -4,8 +4,10 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
 eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
 the final netlist, the parasitics, the functional constraints and its pin
-list. Release 1.2 (commit 6384676) is signed off. Its measured figures and
-open items are listed at the end, under *Results* and *Open items*.
+list. Release 1.3 (build inputs of commit 1ed0d4b), a metal-only revision of
+release 1.2 (commit 6384676), is signed off, and so is release 1.2. Release
+1.3 is described under *Release 1.3*, and the measured figures and open items
+are listed at the end, under *Results* and *Open items*.
 
 Views
 -----
@@ -457,11 +459,12 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are from run 18, a build of
-release 1.2 from an empty folder, described in the run record *Runs 18 and
-19: release 1.2*. Run 19, a second such build, gave the same files and the
-same figures. Timing is on the extracted parasitics with the built clock
-tree.
+The figures below, and those under *Open items*, are release 1.3's, from
+run 21, a build from an empty folder described in the run record *Runs 20
+and 21: release 1.3*. Release 1.2's own build in the same run, like runs 18
+and 19 before it, gave the same figures, since the revision's paths through
+the spares in use have at least 268 ps of setup slack at SS and 78 ps of hold
+slack at FF (``make rev-spare-paths``). Timing is on the extracted parasitics with the built clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +472,7 @@ tree.
 
    * - Figure
      - Limit
-     - Run 18
+     - Run 21
    * - Worst setup slack, SS, both modes
      - no negative slack; 5 ps of the block's own margin
      - +9.0 ps (``func``)
@@ -515,7 +518,8 @@ tree.
        chain 7, and all eight shift in simulation
    * - Spare cells
      - every row point within 30 um of each kind
-     - 315 cells in 35 groups, every row point within 24.8 um
+     - 315 cells in 35 groups, 6 in use, every row point within 24.8 um of a
+       spare of each kind
    * - Timing models against the block
      - 5 ps of model optimism: setup by group, hold at each port
      - setup -0.9 ps (SS) and +1.4 ps (FF) by group; hold at every port at
@@ -529,7 +533,7 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 18
+     - Run 21
      - What it means for you
    * - Pessimism of the timing models
      - outputs' worst setup slack 18.5 ps (SS) and 12.2 ps (FF) below the

@@ -12,6 +12,43 @@ the later commits named below before the sign-off targets ran. The commits
 after 1e6cee1 change no input of release 1.2's stages, so the stages that had
 run stood, and make ran none of them again.
 
+Run 21 went in four parts, at four threads and eight for detailed routing, beside
+run 20's sign-off and the CI run below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - Part
+     - Commit
+     - Targets
+     - Result
+   * - 10:08 to 11:16
+     - 1e6cee1
+     - ``make gds``
+     - release 1.2's stages, each with the recorded checksum
+   * - 11:16 to 12:50
+     - ec76d3a
+     - ``make -k signoff``, and beside it ``make rev-views``
+     - SIGNOFF PASS, 28 passed; every own check passed; the revision's
+       patch, route, GDS and views
+   * - 11:51 to 13:08
+     - 3d4c0ea
+     - ``make -k rev-signoff``
+     - SIGNOFF PASS, 29 passed; every own check passed but the scan shift
+       simulation, which stopped on a missing chain report
+   * - 13:08 to 13:12
+     - 1ed0d4b
+     - ``make rev-check-final``
+     - floorplan, SLVT, gating and scan shift (8 of 8 chains) passed,
+       reading release 1.2's chain report
+
+``signoff run signoff/nfu_rev.toml --release`` ran from 12:04 to 12:51 in a
+worktree of 3d4c0ea beside the locked limits, on run 21's build folder, and
+ended in SIGNOFF PASS with 30 checks passed, ``lock`` and ``record`` among
+them. No file that the release run reads differs between 3d4c0ea and
+1ed0d4b, which changes the Makefile alone.
+
 Release 1.2 rebuilt
 -------------------
 
@@ -169,3 +206,129 @@ crossing one cycle longer or shorter moves both aimed writes alike and fails
 one of them. The lock's natural end after a whole pass 1 is not reached in a
 short run; the run ends the lock by a compute reset. A ``TABLE_INDEX`` write
 during pass 2 is not tested.
+
+Sign-off and the project's checks
+---------------------------------
+
+The revision's sign-off (run 21, ``signoff/nfu_rev.toml``) passed every
+check, with the same figures as run 20 and as release 1.2 but for the
+synthesized cell count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 21)
+     - Release 1.3 (run 21)
+   * - Setup, SS, ``func``
+     - +9.02 ps
+     - +9.02 ps
+   * - Hold, FF
+     - +3.91 ps
+     - +3.91 ps
+   * - Port register skew at SS
+     - 32.5 ps
+     - 32.5 ps
+   * - Clock pin slew at TT
+     - 47.8 ps
+     - 47.8 ps
+   * - Static drop, ``VDD``
+     - 1.32%
+     - 1.32%
+   * - Power at TT, full load
+     - 47.30 mW
+     - 47.30 mW
+   * - Cells synthesized, placed
+     - 60,376, 63,816
+     - 60,387, 63,816
+   * - Bench items on the RTL, on the netlists
+     - 11, 14
+     - 12, 16
+   * - Mutants, control mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.4%, 97.8%
+     - 99.4%, 97.8%
+   * - ``frozen``
+     -
+     - 17 of 17: 0 cells added, removed, resized or moved, 20 nets with new
+       wiring
+   * - Power ratios at TT, idle and quarter rate
+     - 14.0%, 39.5%
+     - 14.0%, 39.5%
+   * - Limb time
+     - 525,481 cycles
+     - 525,481 cycles
+
+The project's own checks on the revision passed: the floorplan check with
+the six spares counted as in use (``in use: 2 aoi22, 2 nand2, 2 inv``), SLVT
+8.9%, gated flops 94.2%, the reset X check on the revised RTL, check-views
+(setup -0.86 ps at SS and +1.37 ps at FF by group, hold at every port at
+least 0.90 ps below the block's), the slew margin in both modes at SS, TT and
+FF (setup +9.02 ps, hold +3.91 ps as written), the power ratios and the limb
+run. The floorplan check's new rule for spares in use was seen failing once,
+on a copy of the revision's ``final.odb`` with ``spare_aoi22_1_3_0/B1`` put
+back on its tie net (``spare_aoi22_1_3_0/B1 is in use but not driven by the
+logic``), and the comparison of the LEF with release 1.2's failed on a LEF
+with one line changed.
+
+Views
+-----
+
+The revision's views were written by ``make rev-views``. Its LEF (MD5
+81c85576e95d) and pin list (39f7bc991e18) are release 1.2's. The netlist,
+both corners' Liberty pairs, the SPEF files, the GDS (ac835d44847d) and the
+spare list are new. The spare list gains a ``state`` column with six
+``used`` rows, and release 1.2's spare list stays byte for byte as runs 18
+and 19 wrote it (a0273a52e504). The functional SDC of the views names a
+different reference register for its port delays, since the mean clock
+arrival moved by less than 0.01 ps.
+
+Paths through the patched logic
+-------------------------------
+
+``make rev-spare-paths`` times the paths through the six spares at SS and FF
+on the views' parasitics (``build/nfu_rev/reports/spare_paths_*.rpt``)::
+
+    Worst paths through the spares in use, func mode, slow corner
+    spare_aoi22_1_2_0/Y               268.5        166.1
+    spare_nand2_1_2_1/Y               268.5      untimed
+    spare_inv_1_2_0/Y                 268.5        190.7
+    spare_nand2_1_2_0/Y               358.7      untimed
+    spare_aoi22_1_3_0/Y               314.9        143.1
+    spare_inv_1_3_0/Y                 314.9        143.1
+
+    Worst paths through the spares in use, func mode, fast corner
+    spare_aoi22_1_2_0/Y               558.8         81.1
+    spare_inv_1_2_0/Y                 558.8         93.0
+    spare_aoi22_1_3_0/Y               576.9         78.4
+
+The worst setup path runs from the held address of the register crossing
+(``u_cfg_bridge_cfg.request_address[4]``, bounded by a maximum delay of one
+``clk`` period) through the decode, ``spare_nand2_1_2_1``,
+``spare_aoi22_1_2_0`` and ``spare_inv_1_2_0`` to ``table_index_q[0]``, and
+arrives at 601.0 ps against 869.5 ps. The worst hold path runs from
+``table_low_q[17]`` through ``u_regs._970_``, the bit 17 spares and
+``place3942`` to ``response_read_data[17]``. The two decode NANDs take only
+the held address, whose hold the constraints do not time.
+
+CI
+--
+
+A clean clone of 3d4c0ea passed ``.ci/run`` with ``HOME`` pointing at a
+missing folder and no ``FLOW_HOME`` or ``PYTHON_EXE`` set, in 1,473 s beside
+run 21; the revision's bench ran in it beside the release's.
+
+Not done or not checked
+-----------------------
+
+- The timing ECO's DRT-1231 retry in ``flow/eco.tcl`` still has not run in a
+  build.
+- The router's blind spot for the corner spacing of special nets was met
+  once and worked round by the merged layout's check; its cause inside the
+  router was not traced.
+- ``TABLE_INDEX`` writes during pass 2 and a refused write that meets a
+  reset are not tested by the new run.
+

@@ -211,3 +211,23 @@ memories.
      - 0 router, deck passed
      - 60,376 synthesized, 63,816 placed
      - 9,388 (sign-off)
+   * - :doc:`r20_release13`, run 20
+     - 1e6cee1 to d643337
+     - release 1.3 on run 18's ``final.odb``: patch on six spares, route of 18 nets on M2 to M4 in three attempts, GDS; whole sign-off run, SIGNOFF PASS, recorded
+     - +9.0 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,387 synthesized, 63,816 placed
+     - 9,388 (sign-off)
+   * - :doc:`r20_release13`, run 21
+     - 1e6cee1 to 1ed0d4b
+     - release 1.2 rebuilt from an empty folder with the recorded checksums, SIGNOFF PASS; release 1.3 built on it byte-identical to run 20, SIGNOFF PASS and ``--release`` SIGNOFF PASS; release 1.3
+     - +9.0 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,387 synthesized, 63,816 placed
+     - 9,388 (sign-off)

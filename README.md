@@ -8,59 +8,70 @@ it modulo q = 2^32 - 2^k + 1, transforms it with a two-pass negacyclic NTT and
 adds it to a ciphertext row and a public-key product row. The chip carries
 eight of them.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.3, the spare cells in use ringed](runs/layout.png)
+
+## Release 1.3
+
+Release 1.3 is version 2 of the register map, made as a metal-only revision of
+release 1.2's layout on its spare cells, and it is **signed off**. Its build
+inputs are those of commit 1ed0d4b; the commits after it change only records
+and documents. Its base is release 1.2, which `make signoff` still rebuilds
+from this checkout with the checksums of runs 18 and 19 (`final.odb`
+9993327a2d96), since `rtl/`, `model/`, `tb/` and every stage of release 1.2
+are unchanged.
+
+- Function: a write to `TABLE_INDEX` while the sampler tables are locked, or
+  in the cycle in which pass 1 starts, is refused as a `TABLE_HIGH` write is
+  (`cfg_err`, `ERROR.table_refused`, the index kept), and `CAPABILITY` reads
+  0x0002_0041, where release 1.2 reads 0x0001_0041 (doc/interface.rst).
+  The RTL and bench changes stand in `eco/revision.patch`.
+- Layout: six spare cells of groups 1_2 and 1_3 are wired in and 18 nets
+  are routed again on M2 to M4. No cell is added, removed, moved or resized,
+  and the clock tree, scan chains, pins and fill are release 1.2's.
+- Masks: M1, V1, M2, V2, M3, V3 and M4 differ from release 1.2's GDS, in an
+  area of 10 x 27 um by the register map; every base layer and every layer
+  from V4 up is the same (`make rev-masks`).
+
+Run 21 built both in a fresh clone from an empty build folder
+(runs/r20_release13.rst). `make gds` rebuilt release 1.2 at 1e6cee1 with the
+recorded checksum of every stage, and the clone was then moved to later
+commits, whose changes touch no input of those stages: to ec76d3a for
+`make -k signoff` and `make rev-views`, to 3d4c0ea for `make -k rev-signoff`,
+and to 1ed0d4b for `make rev-check-final`, which the scan shift simulation
+had failed at 3d4c0ea for want of the chain report. Release 1.2's sign-off
+ended in SIGNOFF PASS with 28 checks passed and every own check passed; the
+revision's in SIGNOFF PASS with 29 checks passed, `frozen` among them, and
+every own check passed. `signoff run signoff/nfu_rev.toml --release`, run
+from a worktree of 3d4c0ea beside the locked limits on run 21's build
+folder, ended in SIGNOFF PASS with 30 checks passed (`lock` and `record`
+among them), and `signoff/pending` is empty. The revision's patched
+database, final database, DEF, netlist and GDS were byte-identical to those
+that run 20 had built on run 18's build folder. The RTL of release 1.2 is
+that of release 1.0, frozen at 08bb358. The memories' timing and power rest
+on the kit's typical-only fakeram views, so those figures are estimates.
 
 ## Release 1.2
 
-Release 1.2 is commit 6384676, and the block is **signed off**. Runs 18 and 19
-built it in fresh clones from empty build folders by `make -k signoff`
-(runs/r18_release12.rst). They were started from clones of 94afb39, which
-differs in `flow/eco.tcl` alone, and both clones were moved to 6384676
-during global routing, before the ECO stage, so every stage ran on
-6384676's files. Both ended in SIGNOFF PASS with 27 checks passed and
-`signoff/pending` empty, every check of the project's own passed, among them
-`make check-views` and `make slew-margin`, and the two builds were
-byte-identical through `final.odb`, `final.def`, the final netlist, the GDS
-and every view, with the SPEF files equal but for their date line.
-`signoff run signoff/nfu.toml --release`, run from a checkout of 6384676 with
-the locked limits beside it and run 18's build folder, ended in SIGNOFF PASS
-with 29 checks passed (`lock` and `record` among them). The RTL is that of release 1.0, frozen at commit
-08bb358. The memories' timing and power rest on the kit's typical-only
-fakeram views, so those figures are estimates.
-
-What changed from release 1.1 (d109efc):
-
-- Main builds again. Every build after release 1.1 stopped in the ECO's
-  detailed route (DRT-1231). The ECO moved 24 clock leaf buffers in the
-  routed layout, and one landed under the wires of nets that the router was
-  not allowed to move. The clock tree stage now moves them, ahead of
-  routing. The router
-  also stops on untouched scan-flop pins when it routes over an existing
-  routing, so the ECO now routes only when it changes a pin, and adds hold
-  buffers only where hold misses the block's margin. On this layout it swaps
-  317 cells to SLVT and routes nothing.
-- Spare cells for metal-only changes: 315 cells in 35 groups on a 25 um grid
-  (two INVx2, two NAND2x1, two NOR2x1, an AOI22x1 and a DFFHQNx1 per group,
-  inputs tied low by a TIELOx1), listed in the views as `nfu_spares.csv`.
-  Every point of the rows lies within 24.8 um of a spare of each kind.
-- Builds repeat end to end. OpenROAD's `optimize_mirroring` is no longer run,
-  and the GDS is written without time stamps.
-- The timing models give hold and clock-to-output arcs as tables over the
-  clock's transition, and setup arcs with an ideal clock edge.
+Release 1.2 is commit 6384676 and stays signed off; runs 18 and 19 built it
+twice, byte-identical through every view (runs/r18_release12.rst). It mended
+the ECO's stop in detailed routing, added 315 spare cells in 35 groups on a
+25 um grid, made builds repeat end to end, and gave the timing models tables
+over the clock's transition.
 
 ## Targets and results
 
-Figures are from run 18, the release build, unless the row says otherwise.
-Run 19 gave the same figures to the last digit.
+Figures are release 1.3's, from run 21's sign-off of the revision, unless
+the row says otherwise. Where a row names run 18, the figure is release 1.2's,
+and run 21's rebuild of release 1.2 gave it again to the last digit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Row pass, cycles times lanes | at most 1,024 | 1,024 (one lane, a row every 1,024 cycles) | sign-off bench `test=workload` |
-| Limb time, both passes | stated in the specification | 525,481 cycles (524,288 + 1,193): pass 1 262,915, pass 2 262,562 | `make limb` |
+| Limb time, both passes | stated in the specification | 525,481 cycles (524,288 + 1,193): pass 1 262,915, pass 2 262,562 | `make rev-limb`, and `make limb` for release 1.2 |
 | Butterfly lanes | 1 or 2, whichever is nearer 50,000 cells | 1 | runs/r01_lane_count.rst, 0f835e2 |
-| Cells | planned 50,000, at most twice | 60,376 synthesized, 63,816 placed with taps, repairs and 315 spare cells | sign-off `size` and figures |
+| Cells | planned 50,000, at most twice | 60,387 synthesized from the revised RTL (60,376 in release 1.2), 63,816 placed with taps, repairs and 315 spare cells, 6 of them in use | sign-off `size` and figures |
 | Die area | at most 21,600 um2 | 21,557 um2 (179.82 x 119.88 um) | sign-off `goals` |
-| Bench, bit-exact against the model | every run passes | 11 of 11 items on the RTL, 14 of 14 on the two netlists | sign-off `bench`, `gatesim` |
+| Bench, bit-exact against the model | every run passes | 12 of 12 items on the RTL, 16 of 16 on the two netlists, `index_lock` among the runs | sign-off `bench`, `gatesim` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | sign-off `coverage` |
 | Setup at SS, both modes | no negative slack | +9.0 ps worst (`func`, SS) | sign-off `slack` |
@@ -73,14 +84,17 @@ Run 19 gave the same figures to the last digit.
 | Static IR drop | 2% per rail | 1.32% VDD, 1.22% VSS, with the memories' Liberty power | sign-off `ir` |
 | SLVT share | at most 32% | 8.9% (5,680 of 63,816 cells) | `scripts/check_vt_share.tcl` on `final.odb` |
 | Flops behind clock gates | at least 90% | 94.2% (9,398 of 9,974 flops, the 35 spare registers ungated) | `scripts/check_gated_flops.tcl` on `final.odb` |
-| Floorplan, scan and spare targets | every item | 58 of 58, spares within 24.8 um of every row point (limit 30 um) | `scripts/check_floorplan.tcl` on `final.odb` |
+| Floorplan, scan and spare targets | every item | every item passed; the six spares in use counted as used (2 aoi22, 2 nand2, 2 inv), the other 309 tied; spares within 24.8 um of every row point (limit 30 um) | `scripts/check_floorplan.tcl` on `final.odb` |
 | Scan shift through every chain | every chain | 8 of 8 chains (1,406 and 1,407 flops on `clk`, 95 on `cfg_clk`) | `scripts/scan_shift_sim.py` on `final.odb` |
 | Control outputs known after reset | no X | passed | `make xsim` |
 | Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 14.0%, quarter rate 39.5% (2.68 and 7.53 mW of 19.08 mW) | `scripts/power_ratios.py` |
-| Hold buffers | aim under 2,000 | 1,902 after the tree, 1,909 in all (none in the ECO) | flow logs of run 18 |
-| Views read back | every view; model at most 5 ps above the block in setup by group and in hold by port | passed: LEF, pins, supplies, netlist, both corners' two models; setup -0.86 ps (SS) and +1.37 ps (FF) by group; hold at every port at least 0.90 ps below the block's | `scripts/check_views.tcl` |
-| Builds that repeat | two builds of one commit alike | runs 18 and 19 byte-identical at every stage through the views but for the storage of `7_grt.odb` (the same design), SPEF but for its date line; sign-off figures equal | runs/r18_release12.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (runs 18 and 19); `--release` at 6384676, SIGNOFF PASS, 29 passed | `make -k signoff`, `signoff run --release` |
+| Hold buffers | aim under 2,000 | 1,902 after the tree, 1,909 in all (none in the ECO or the revision) | flow logs of run 18 |
+| Views read back | every view; model at most 5 ps above the block in setup by group and in hold by port | passed: LEF, pins, supplies, netlist, both corners' two models; setup -0.86 ps (SS) and +1.37 ps (FF) by group; hold at every port at least 0.90 ps below the block's; LEF and pin list equal to release 1.2's | `make rev-check-views` |
+| Builds that repeat | two builds of one commit alike | release 1.2 in run 21 byte-identical to runs 18 and 19 through every view but for the storage of `7_grt.odb` (the same design); release 1.3 in runs 20 and 21 byte-identical from `1_patch.odb` to the GDS | runs/r18_release12.rst, runs/r20_release13.rst |
+| Metal-only revision | cells, clock tree, pins and layers from V4 up kept | 0 cells added, removed, resized or moved, 20 nets with new wiring, `frozen` 17 of 17 | sign-off `frozen` |
+| Masks changed | as few as the change needs | M1, V1, M2, V2, M3, V3, M4 (0.0035 to 2.76 um2 a layer, all within 10 x 27 um) | `make rev-masks` |
+| New tests on release 1.2's RTL | fail | `index_lock` ends BENCH FAIL with 10 errors | runs/r20_release13.rst |
+| Sign-off | SIGNOFF PASS | release 1.3: SIGNOFF PASS, 29 passed, and `--release` SIGNOFF PASS, 30 passed; release 1.2 rebuilt: SIGNOFF PASS, 28 passed (all run 21) | `make -k rev-signoff`, `signoff run --release`, `make -k signoff` |
 
 Open items, none of which is a sign-off miss:
 
@@ -92,8 +106,19 @@ Open items, none of which is a sign-off miss:
   below release 1.1's 6.4 ps: the last stage now adds hold buffers only
   where the margin is missed, since each route of changed nets can stop on
   the router's fault described above.
-- The ECO's retry after DRT-1231 has not run in a build, since the release
-  ECO routed nothing.
+- The timing ECO's retry after DRT-1231 (`flow/eco.tcl`) has still not run
+  in a build. Release 1.3 routes its changed nets another way, in a scratch
+  layout where every other net is special, which neither stopped on a held
+  pin nor moved a held wire.
+- The router does not hold a new wire to the corner spacing of a special
+  net's corner. Release 1.3's route finds such gaps with the router's rule
+  checker on the merged layout and keeps the next attempt out of them; it
+  met one.
+- The bench aims its `TABLE_INDEX` write at the cycle in which pass 1
+  starts by constants derived at the sign-off period, since it may not look
+  inside the design; at other periods the aim can miss, and the run then
+  fails rather than passes.
+- Groups 1_2 and 1_3 have no AOI22 spare left after release 1.3.
 - `7_grt.odb` differs in its bytes between two builds, with the same design
   in it; every later file is the same.
 - The timing models read the outputs' setup up to 18.5 ps pessimistic at SS
@@ -112,7 +137,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's own tests, `signoff run --only
-lock,design,bench,mutants,coverage` on the RTL, the flow through placement with the
+lock,design,bench,mutants,coverage` on the RTL, the same run of `lock`, `design`
+and `bench` on release 1.3's patched RTL and bench, the flow through placement with the
 floorplan check and the scan shift simulation, and `signoff run --early` on
 the placed database. The RTL sign-off needs no layout, so it runs beside the
 flow, two targets at a time. The flow stops on an unconstrained endpoint, a
@@ -141,6 +167,12 @@ placement.
 | `make ir-estimate`, `make picture`, `make picture-final`, `make picture-spares` | drop on the placed grid, the layout pictures and the spare cells' spread |
 | `make limb` | the whole-limb run outside CI, which prints the limb time |
 | `make model-test`, `make vectors` | model tests, and the vectors in `tests/cases/` |
+| `make rev-source`, `make rev-synth` | release 1.3: the RTL and bench with `eco/revision.patch` applied in `build/nfu_rev/src/`, and their synthesis with the release's script, the reference for equivalence |
+| `make rev-patch`, `make rev-route`, `make rev-gds` | release 1.3 on release 1.2's `final.odb`: the patch on spare cells (`1_patch.odb`), the route of the changed nets with the copy of their wires (`final.odb`), and the GDS |
+| `make rev-views`, `make rev-check-views`, `make rev-slew-margin` | release 1.3's views, read back, with the LEF and pin list compared with release 1.2's, and its margins |
+| `make rev-signoff` | release 1.3's sign-off run (`signoff/nfu_rev.toml`) and own checks, the mask XOR and the paths through the spares in use |
+| `make rev-masks`, `make rev-spare-paths`, `make rev-picture` | layer XOR of the two GDS files, setup and hold through the spares in use at SS and FF, and the layout picture with the spares in use ringed |
+| `make rev-bench` | the revision's bench on its RTL, in CI |
 
 Each stage reruns only when the content of its inputs changes, and the
 layout stages run at pinned threads (four, and eight for detailed routing and
@@ -173,6 +205,7 @@ cache folder.
 | `tests/` | vectors written by the model, and the reset check's own bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | release 1.3: the RTL and bench patch, its design file, and the patch, route and merge scripts on release 1.2's layout |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `scripts/` | the project's own checks |
 | `runs/` | the run table, run records and the layout picture |
