@@ -194,7 +194,10 @@ README build, one run)::
     nfu_tb: index_lock ended with 10 errors at 2816.889 ns
     BENCH FAIL
 
-On the revised RTL all eight runs end ``BENCH PASS`` (32 s together). With
+The same build of the committed patch's bench against ``rtl/`` of 1ed0d4b gave
+the same ten errors again. On the revised RTL all eight runs end ``BENCH
+PASS`` (32 s together), and in run 21's sign-off 12 of 12 bench items and 16
+of 16 gate-level items passed, ``index_lock`` on both netlists among them. With
 ``pass1_start`` taken out of ``table_blocked`` in a copy of the revised RTL,
 ``index_lock`` fails on the write aimed at the cycle in which pass 1 starts
 alone, so that case tests the start cycle apart from the lock.
