@@ -322,7 +322,8 @@ CI
 
 A clean clone of 3d4c0ea passed ``.ci/run`` with ``HOME`` pointing at a
 missing folder and no ``FLOW_HOME`` or ``PYTHON_EXE`` set, in 1,473 s beside
-run 21; the revision's bench ran in it beside the release's.
+run 21, and a clean clone of 9e36139 passed it in 1,150 s; the revision's
+bench ran in each beside the release's (``design`` and ``bench`` passed).
 
 Not done or not checked
 -----------------------
