@@ -382,7 +382,7 @@ access that meets a reset ends, is given in *Interface*, section *Resets*.
      - Minimum length
    * - ``rst_n``
      - ``clk``
-     - 32 cycles (35.6 ns)
+     - 32 cycles (28.4 ns)
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 4 cycles (20 ns)

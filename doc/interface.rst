@@ -242,7 +242,16 @@ Beat kinds
 
 The block frames packets by counting beats. A beat whose TLAST differs from its
 place in the packet sets ``ERROR.tlast``, and the beat is used as if TLAST were
-correct.
+correct. A beat discarded for its kind (see *Pass 2 schedule*) has no TLAST
+check.
+
+Both bits are set when the beat leaves the block's input register for its
+queue, not at its transfer. In pass 2 a beat can wait there behind the
+ciphertext and product beats of a row until the row's transform has finished,
+so the bit can be set up to 1,060 ``clk`` cycles after the beat's transfer
+while ``m_axis_tready`` stays high, and later while it is low. The longest
+wait is in a pass 2 of one row, whose ciphertext and product beats follow its
+noise row at once.
 
 Every input residue (header constants, twiddles, noise, ciphertext and product
 coefficients) may be any 32-bit value. The block takes it modulo q.
@@ -331,8 +340,16 @@ A limb is run as follows:
 
 A header is taken only while the block is idle and ``CONTROL.run`` is 1. The
 block is idle when no pass is active and every result row has been sent, so the
-twiddle memory is never written while a transform runs. A header that arrives
-earlier is held by the source (``s_axis_tready`` stays low).
+twiddle memory is never written while a transform runs. ``CONTROL.run`` is read
+only while the block is idle, so a header whose first beat has been taken runs
+with its table and its passes to the end. While ``run`` is 0 the idle block
+takes no beat of any kind.
+
+A header that arrives during a pass 1 that is not followed by pass 2, or after
+the last input beat of pass 2, is held (``s_axis_tready`` stays low) until the
+block is idle. During a limb that runs pass 2, offer the next header only after
+the last input beat of pass 2. A header offered earlier is taken at the start
+of pass 2 and discarded as an unexpected kind, so its limb is lost.
 
 Random stream
 ~~~~~~~~~~~~~
@@ -344,8 +361,8 @@ j mod 256 of pass 1 row n1 = j div 256.
 
 At the start of every pass 1 the block takes and discards random beats until
 one with ``rnd_first`` high, and uses that beat as sample 0. When it discards
-any beat it sets ``ERROR.rnd_align`` and writes the number of discarded beats
-to ``DISCARD_COUNT``. A beat with ``rnd_first`` high at any other place in the
+any beat it sets ``ERROR.rnd_align``. ``DISCARD_COUNT`` is cleared at each
+pass 1 start and counts up while beats are discarded. A beat with ``rnd_first`` high at any other place in the
 pass also sets ``ERROR.rnd_align`` and is used as the next sample. The block
 takes random beats only during pass 1 (``rnd_ready`` is low at other times).
 
@@ -382,8 +399,9 @@ after the transform delivers the 128 beats in 128 cycles plus at most 8
 cycles of start-up.
 
 A beat of another kind than the schedule expects is taken and discarded, and
-sets ``ERROR.kind``. The schedule does not advance. During pass 1, and while
-the block is not idle between passes, the input stream is held.
+sets ``ERROR.kind``. The schedule does not advance. During pass 1, while the
+block is not idle between passes, and from the last input beat of pass 2 until
+the block is idle, the input stream is held.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -415,7 +433,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses that are multiples of 4. Bits not
-listed read 0 and ignore writes. An access to any other address ends with
+listed read 0 and ignore writes, except that ``FLOOD_WIDTH`` judges the whole
+written value (see below). An access to any other address ends with
 ``cfg_err`` high, writes nothing and reads 0.
 
 .. list-table::
@@ -448,7 +467,8 @@ listed read 0 and ignore writes. An access to any other address ends with
      - RO
      - 0x1
      - 0 ``idle``, 1 ``pass1``, 2 ``pass2``, 3 ``tables_locked``, 24:16
-       result rows sent in the current or last pass (0 to 256)
+       result rows sent in the current or last pass (0 to 256). ``idle`` is 0
+       from the first beat of a header until the block is idle again.
    * - 0x10
      - ``ERROR``
      - W1C
@@ -486,12 +506,13 @@ listed read 0 and ignore writes. An access to any other address ends with
      - ``DISCARD_COUNT``
      - RO
      - 0
-     - 16:0 random beats discarded at the last pass 1 start
-       (saturates at 0x1FFFF)
+     - 16:0 random beats discarded at the last pass 1 start, counted up
+       during the discard (saturates at 0x1FFFF)
 
 ``FLOOD_WIDTH`` and the sampler tables are read by a pass at its start. A
-write of 0 or more than 60 to ``FLOOD_WIDTH`` is refused: the register keeps
-its value, ``ERROR.config`` is set and the access ends with ``cfg_err``. A
+write to ``FLOOD_WIDTH`` whose 32-bit value is 0 or more than 60 is refused
+(0x41, for example, although its bits 5:0 hold 1): the register keeps its
+value, ``ERROR.config`` is set and the access ends with ``cfg_err``. A
 write to ``TABLE_HIGH`` while ``STATUS.tables_locked`` is set is refused: no
 table changes, ``TABLE_INDEX`` keeps its value, ``ERROR.table_refused`` is set
 and the access ends with ``cfg_err``. ``tables_locked`` is set from the start
@@ -505,6 +526,11 @@ in which pass 1 starts, it is refused as a ``TABLE_HIGH`` write is:
 ends with ``cfg_err``. A host then learns at the first write of a table load
 that the tables are locked. Reads of ``TABLE_INDEX`` are the same in both
 versions.
+
+Where a write meets the block's own update of a register, the outcome is
+this. A ``FLOOD_WIDTH`` write carried out in the cycle in which pass 1 starts
+applies from the next pass. A bit of ``ERROR`` or ``EVENT`` that the block
+sets in the cycle of its write-one-to-clear stays set.
 
 ``EVENT.pass1_done`` and ``EVENT.pass2_done`` are set when a pass has sent its
 last result row. ``cfg_irq`` is high while any bit of ``ERROR`` or ``EVENT``
@@ -538,9 +564,12 @@ Register port protocol
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 and holds all four until it sees ``cfg_ack`` high. ``cfg_ack`` is high for one
 ``cfg_clk`` cycle, and ``cfg_rdata`` and ``cfg_err`` are valid in that cycle
-only. In the next cycle the host may lower ``cfg_req`` or keep it high with the
-next access. An access takes about 6 ``cfg_clk`` cycles, because it crosses to
-the compute clock and back.
+only. ``cfg_rdata`` has no meaning with the acknowledge of a write. In the
+next cycle the host may lower ``cfg_req`` or keep it high with the next
+access. An access takes about 6 ``cfg_clk`` cycles, because it crosses to
+the compute clock and back. ``cfg_rst_n`` also resets the host, which keeps
+``cfg_req`` low while ``cfg_rst_n`` is low, and a request after the reset is a
+new access.
 
 ``cfg_err`` high means that the access was not carried out, for one of these
 reasons:
@@ -550,9 +579,11 @@ reasons:
   ``TABLE_INDEX``;
 - the compute domain was in reset while the access was open.
 
-A write that ends with ``cfg_err`` because of a compute reset may or may not
-have taken effect, so the host repeats it. A read that ends with ``cfg_err``
-returns 0.
+A compute reset returns every register to its reset value, ``TABLE_INDEX``
+and ``TABLE_LOW`` included. After an access that ended with ``cfg_err``
+because of a compute reset, the host therefore writes again the registers that
+it needs, and restarts a table load from its ``TABLE_INDEX`` write. A read that
+ends with ``cfg_err`` returns 0.
 
 Resets
 ------
@@ -586,8 +617,9 @@ control registers of each unit. From the fourth ``clk`` edge after ``rst_n``
 falls until at least the fourth edge after it rises, ``s_axis_tready``,
 ``rnd_ready``, ``m_axis_tvalid`` and ``pt_out_valid`` are low, so no stream
 transfer is taken while the logic behind it is in reset. Beats taken in the
-three cycles after ``rst_n`` falls are lost with the rest of the pass. While
-``cfg_rst_n`` is low, ``cfg_ack`` and ``cfg_irq`` are low.
+three cycles after ``rst_n`` falls are lost with the rest of the pass. From the
+first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, and while it stays low,
+``cfg_ack`` and ``cfg_irq`` are low.
 
 A register access may meet a reset in any cycle. The outcomes are:
 
@@ -603,10 +635,13 @@ A register access may meet a reset in any cycle. The outcomes are:
        acknowledge is the value read before the reset.
    * - An access started while ``rst_n`` is low
      - Ends with ``cfg_err`` once the reset has been seen, within 4
-       ``cfg_clk`` cycles.
+       ``cfg_clk`` cycles, or within 7 if it starts in the first three
+       ``cfg_clk`` cycles after ``cfg_rst_n`` rises, while the configuration
+       side leaves its own reset.
    * - ``cfg_rst_n`` while an access is open
      - The access is abandoned, with no acknowledge. A write may have taken
-       effect.
+       effect. A ``TABLE_HIGH`` write may have advanced ``TABLE_INDEX``, so the
+       host reads or rewrites ``TABLE_INDEX`` before it repeats the write.
    * - First access after either reset
      - Taken normally. After ``rst_n`` it may end with ``cfg_err`` if it
        started within 4 ``cfg_clk`` cycles of the rising edge of ``rst_n``.

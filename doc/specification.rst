@@ -134,7 +134,8 @@ Units and pipeline
      - 1 sample per cycle
      - Flooding, offset and one Montgomery reduction
    * - Stream input
-     - 1 beat per cycle
+     - ciphertext and product rows 1 beat per cycle, twiddle table 1 per 2
+       cycles, noise rows 1 per 4 cycles
      - Registers every beat before it is decoded, then header, twiddle
        table, pass 2 schedule, kind and TLAST checks
    * - Factor generator
@@ -403,7 +404,7 @@ two-register synchronizer and ends any open access with ``cfg_err``. The
 compute side acts only on a rise of the request that it has seen after the
 request was low since its own reset, so an access is never carried out twice.
 
-The minimum length of ``rst_n`` is 32 ``clk`` cycles (35.6 ns). It must cover
+The minimum length of ``rst_n`` is 32 ``clk`` cycles (28.4 ns). It must cover
 the three reset registers, the enable register and gate of each unit and one
 gated edge (6 cycles), and it must hold the in-reset indicator long enough for
 the configuration side to sample it at least once through its synchronizer:
