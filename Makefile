@@ -33,7 +33,7 @@ FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_GDS := $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views slew-margin clock-spread check-final ir-check bumps power-ratios signoff signoff-run picture picture-final picture-spares ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn global place cts grt route eco final gds views check-views slew-margin clock-spread check-final scan-enable ir-check bumps power-ratios signoff signoff-run picture picture-final picture-spares ir-estimate check-floorplan check-vt check-gating xsim scan-sim model-test vectors bench early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DB)
@@ -186,6 +186,15 @@ endef
 check-final: $(FINAL_DB)
 	$(call check_final,$(BUILD_DIR))
 
+# scan_en in shift, to every scan flop and clock-gate test enable, at SS and FF
+define scan_enable
+	SCAN_ENABLE_CORNER=slow BUILD_DIR=$(1) $(OPENROAD) -log $(1)/scan_enable_slow.log scripts/scan_enable_timing.tcl
+	SCAN_ENABLE_CORNER=fast BUILD_DIR=$(1) $(OPENROAD) -log $(1)/scan_enable_fast.log scripts/scan_enable_timing.tcl
+endef
+
+scan-enable: views
+	$(call scan_enable,$(BUILD_DIR))
+
 # Bump feed points for the drop analysis, rewritten from the grid
 bumps: $(PDN_DB)
 	$(OPENROAD) -log $(BUILD_DIR)/bump_sources.log flow/bump_sources.tcl
@@ -201,7 +210,7 @@ power-ratios: $(FINAL_GDS)
 
 # Every result from a clean checkout, then sign-off and the project's own checks.
 # Run it as make -k signoff to see every miss in one pass.
-signoff: signoff-run check-final check-views slew-margin xsim power-ratios limb
+signoff: signoff-run check-final check-views slew-margin xsim power-ratios limb scan-enable
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -247,7 +256,7 @@ early: $(PLACE_DB)
 
 # The RTL sign-off needs no layout, so it runs beside the flow, two targets at a time
 CI_JOBS ?= 2
-CI_TARGETS := model-test bench rev-bench check-floorplan scan-sim early
+CI_TARGETS := model-test bench rev-bench rev2-bench check-floorplan scan-sim early
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=line --no-print-directory $(CI_TARGETS)
@@ -279,7 +288,7 @@ REV_GDS := $(REV_DIR)/final.gds
 
 .PHONY: rev-source rev-synth rev-patch rev-route rev-gds rev-views rev-check-views rev-slew-margin rev-masks \
   rev-check-final rev-xsim rev-power-ratios rev-limb rev-signoff rev-signoff-run rev-bench rev-picture \
-  rev-spare-paths
+  rev-spare-paths rev-scan-enable
 
 rev-source: $(REV_SOURCE)
 rev-synth: $(REV_SYNTH)
@@ -326,18 +335,22 @@ $(REV_PATCH_DB): $(REV_DIR)/rev_patch.sha256
 # An attempt that finds a held wire on a spare's pin names it, and the next attempt
 # routes that net too. One whose new wires break a rule against a held wire in the merged
 # layout names the place, and the next attempt keeps its new wires off it.
-$(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
-	rm -f $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt
-	@touch $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt
+define route_revision
+	rm -f $(1)/2_released_nets.txt $(1)/2_keepouts.txt
+	@touch $(1)/2_released_nets.txt $(1)/2_keepouts.txt
 	for attempt in 1 2 3 4; do \
-	  released=$$(cat $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt | wc -l); \
-	  BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/2_scratch_$$attempt.log eco/route_scratch.tcl || exit 1; \
-	  if BUILD_DIR=$(REV_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(REV_DIR)/2_route_$$attempt.log eco/route.tcl \
-	    && BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/3_merge_$$attempt.log eco/route_merge.tcl; then \
+	  released=$$(cat $(1)/2_released_nets.txt $(1)/2_keepouts.txt | wc -l); \
+	  BUILD_DIR=$(1) $(OPENROAD) -log $(1)/2_scratch_$$attempt.log eco/route_scratch.tcl || exit 1; \
+	  if BUILD_DIR=$(1) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(1)/2_route_$$attempt.log eco/route.tcl \
+	    && BUILD_DIR=$(1) $(OPENROAD) -log $(1)/3_merge_$$attempt.log eco/route_merge.tcl; then \
 	    break; fi; \
-	  if [ $$attempt -eq 4 ] || [ $$(cat $(REV_DIR)/2_released_nets.txt $(REV_DIR)/2_keepouts.txt | wc -l) -eq $$released ]; then \
+	  if [ $$attempt -eq 4 ] || [ $$(cat $(1)/2_released_nets.txt $(1)/2_keepouts.txt | wc -l) -eq $$released ]; then \
 	    exit 1; fi; \
 	done
+endef
+
+$(REV_FINAL_DB): $(REV_DIR)/rev_route.sha256
+	$(call route_revision,$(REV_DIR))
 
 $(REV_GDS): $(REV_DIR)/rev_gds.sha256
 	$(PYTHON_EXE) flow/stream_gds.py --def $(REV_DIR)/final.def --out $@
@@ -356,6 +369,9 @@ rev-check-views: rev-views
 
 rev-slew-margin: rev-views
 	BUILD_DIR=$(REV_DIR) $(OPENROAD) -log $(REV_DIR)/clock_slew_margin.log scripts/clock_slew_margin.tcl
+
+rev-scan-enable: rev-views
+	$(call scan_enable,$(REV_DIR))
 
 rev-check-final: $(REV_FINAL_DB)
 	$(call check_final,$(REV_DIR))
@@ -383,7 +399,7 @@ rev-masks: $(FINAL_GDS) $(REV_GDS)
 # The revision's sign-off and own checks, on top of release 1.2's build. The revision keeps
 # release 1.2's grid, whose bump feed points make signoff rewrites.
 rev-signoff: rev-signoff-run rev-check-final rev-check-views rev-slew-margin rev-xsim rev-power-ratios rev-limb rev-masks \
-  rev-spare-paths
+  rev-spare-paths rev-scan-enable
 
 rev-signoff-run: $(REV_GDS) rev-views $(REV_SYNTH)
 	signoff run signoff/nfu_rev.toml -j $(NUM_THREADS) --out build/signoff/nfu_rev $(SIGNOFF_ARGS)
@@ -397,3 +413,115 @@ rev-picture: $(REV_FINAL_DB)
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REV_FINAL_DB) PICTURE_PNG=$(REV_DIR)/layout.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	magick $(REV_DIR)/layout.png -resize 600x -colors 32 runs/layout.png
+
+# Release 1.4, a metal-only change of release 1.3's layout: the pass-through keeps its
+# valid stages free of the compute reset. The RTL and bench change stands in
+# eco/revision2.patch, applied to a copy after release 1.3's eco/revision.patch.
+REV2_DIR := build/nfu_rev2
+REV2_SRC := $(REV2_DIR)/src
+REV2_SOURCE := $(REV2_SRC)/rtl/pass_through.sv
+REV2_SYNTH := $(REV2_DIR)/1_synth.v
+REV2_PATCH_DB := $(REV2_DIR)/1_patch.odb
+REV2_FINAL_DB := $(REV2_DIR)/final.odb
+REV2_GDS := $(REV2_DIR)/final.gds
+
+.PHONY: rev2-source rev2-synth rev2-patch rev2-route rev2-gds rev2-views rev2-check-views rev2-slew-margin \
+  rev2-masks rev2-check-final rev2-xsim rev2-power-ratios rev2-limb rev2-scan-enable rev2-signoff \
+  rev2-signoff-run rev2-bench rev2-picture
+
+rev2-source: $(REV2_SOURCE)
+rev2-synth: $(REV2_SYNTH)
+rev2-patch: $(REV2_PATCH_DB)
+rev2-route: $(REV2_FINAL_DB)
+rev2-gds: $(REV2_GDS)
+
+# Inputs of each stage of release 1.4, by content
+rev2_source_INPUTS := eco/revision.patch eco/revision2.patch $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst)
+rev2_synth_INPUTS := eco/revision.patch eco/revision2.patch $(RTL_FILES) flow/synth.tcl $(SETTINGS)
+rev2_patch_INPUTS := $(REV_FINAL_DB) eco/patch2.tcl $(LAYOUT_SETTINGS)
+rev2_route_INPUTS := $(REV2_PATCH_DB) eco/route_scratch.tcl eco/route.tcl eco/route_merge.tcl $(LAYOUT_SETTINGS)
+rev2_gds_INPUTS := $(REV2_FINAL_DB) flow/stream_gds.py
+
+$(REV2_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $* inputs changed"; fi
+
+$(REV2_DIR)/rev2_patch.sha256: $(REV_FINAL_DB)
+$(REV2_DIR)/rev2_route.sha256: $(REV2_PATCH_DB)
+$(REV2_DIR)/rev2_gds.sha256: $(REV2_FINAL_DB)
+
+# Copy the RTL and bench and apply both revisions
+$(REV2_SOURCE): $(REV2_DIR)/rev2_source.sha256
+	rm -rf $(REV2_SRC)
+	@mkdir -p $(REV2_SRC)
+	cp -r rtl tb $(REV2_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < eco/revision.patch
+	patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < eco/revision2.patch
+	ln -s $(CURDIR)/flow $(REV2_SRC)/flow
+
+$(REV2_SYNTH): $(REV2_DIR)/rev2_synth.sha256 $(REV2_SOURCE)
+	cd $(REV2_SRC) && BUILD_DIR=$(CURDIR)/$(REV2_DIR) $(YOSYS) -q -l $(CURDIR)/$(REV2_DIR)/1_synth.log -c flow/synth.tcl
+
+# Patch release 1.3's final layout. The floorplan and pin order stay release 1.2's.
+$(REV2_PATCH_DB): $(REV2_DIR)/rev2_patch.sha256
+	ln -sf ../nfu/3_floorplan.odb $(REV2_DIR)/3_floorplan.odb
+	ln -sf ../nfu/3_pin_order.csv $(REV2_DIR)/3_pin_order.csv
+	BUILD_DIR=$(REV2_DIR) BASE_DIR=$(REV_DIR) $(OPENROAD) -log $(REV2_DIR)/1_patch.log eco/patch2.tcl
+
+# Route the changed nets as release 1.3 does, with its attempts
+$(REV2_FINAL_DB): $(REV2_DIR)/rev2_route.sha256
+	$(call route_revision,$(REV2_DIR))
+
+$(REV2_GDS): $(REV2_DIR)/rev2_gds.sha256
+	$(PYTHON_EXE) flow/stream_gds.py --def $(REV2_DIR)/final.def --out $@
+
+rev2-views: $(REV2_DIR)/views/nfu.gds
+
+$(REV2_DIR)/views/nfu.gds: $(REV2_FINAL_DB) $(REV2_GDS)
+	$(call write_views,$(REV2_DIR))
+
+# Release 1.4 keeps release 1.2's abstract and pins
+rev2-check-views: rev2-views
+	cmp $(VIEWS_DIR)/nfu.lef $(REV2_DIR)/views/nfu.lef
+	cmp $(VIEWS_DIR)/nfu_pins.csv $(REV2_DIR)/views/nfu_pins.csv
+	BUILD_DIR=$(REV2_DIR) $(OPENROAD) -log $(REV2_DIR)/check_views.log scripts/check_views.tcl
+
+rev2-slew-margin: rev2-views
+	BUILD_DIR=$(REV2_DIR) $(OPENROAD) -log $(REV2_DIR)/clock_slew_margin.log scripts/clock_slew_margin.tcl
+
+rev2-check-final: $(REV2_FINAL_DB)
+	$(call check_final,$(REV2_DIR))
+
+rev2-xsim: $(REV2_SYNTH)
+	python3 scripts/xsim_reset.py --rtl $(REV2_SRC)/rtl --netlist $(REV2_SYNTH) --work $(REV2_DIR)/xsim
+
+rev2-power-ratios: $(REV2_GDS) $(REV2_SOURCE)
+	python3 scripts/power_ratios.py -j $(NUM_THREADS) --config signoff/nfu_rev2.toml \
+	  --out build/signoff/power_rev2 --report $(REV2_DIR)/reports/power_ratios.rpt
+
+rev2-limb: $(REV2_SOURCE)
+	$(call limb_run,$(REV2_SRC),build/limb_rev2)
+
+rev2-scan-enable: rev2-views
+	$(call scan_enable,$(REV2_DIR))
+
+# Layers that differ between release 1.3's GDS and release 1.4's
+rev2-masks: $(REV_GDS) $(REV2_GDS)
+	$(PYTHON_EXE) scripts/gds_xor.py --base $(REV_GDS) --revision $(REV2_GDS) \
+	  --report $(REV2_DIR)/reports/masks.rpt --threads $(NUM_THREADS)
+
+rev2-signoff: rev2-signoff-run rev2-check-final rev2-check-views rev2-slew-margin rev2-xsim rev2-power-ratios \
+  rev2-limb rev2-masks rev2-scan-enable
+
+rev2-signoff-run: $(REV2_GDS) rev2-views $(REV2_SYNTH)
+	signoff run signoff/nfu_rev2.toml -j $(NUM_THREADS) --out build/signoff/nfu_rev2 $(SIGNOFF_ARGS)
+
+# Release 1.4's bench, for CI
+rev2-bench: $(REV2_SOURCE)
+	signoff run signoff/nfu_rev2.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/ci_rev2
+
+rev2-picture: $(REV2_FINAL_DB)
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(REV2_FINAL_DB) PICTURE_PNG=$(REV2_DIR)/layout.png \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	magick $(REV2_DIR)/layout.png -resize 600x -colors 32 runs/layout.png

@@ -19,9 +19,6 @@ set memories [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Hold scan shift on, so that every flop takes its scan input and the memories stay off
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -41,6 +38,13 @@ set_input_delay {*}$clk_outside -max 3000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 3000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# Scan enable on clk, with the budget of every shift port
+# scan_en changes between the last shift and capture and back, with the clocks running, so it is
+# timed to every scan flop and clock-gate test enable. Both clocks shift in phase, so clk's budget
+# also times it to the cfg_clk flops of chain 7.
+set_input_delay {*}$clk_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # Register port and scan chain 7 on cfg_clk
 set register_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[7]}]
