@@ -42,29 +42,41 @@ proc find_pin {inst_name pin net_name} {
   return $iterm
 }
 
-# Move a gate's reset input onto the net of its valid input
-proc tie_to_valid {inst_name pin reset_net valid_pin} {
-  set iterm [find_pin $inst_name $pin $reset_net]
-  set valid [[[$::block findInst $inst_name] findITerm $valid_pin] getNet]
-  puts "patch: $inst_name/$pin from $reset_net to [$valid getName], beside $valid_pin"
+# Move a gate's reset input to another net
+proc move_pin {inst_name pin from_net to_net} {
+  set iterm [find_pin $inst_name $pin $from_net]
+  set net [$::block findNet $to_net]
+  if { $net eq "NULL" } {
+    error "patch: net $to_net is not in the released layout"
+  }
+  puts "patch: $inst_name/$pin from $from_net to $to_net"
   $iterm disconnect
-  $iterm connect $valid
+  $iterm connect $net
 }
 
 # Take the compute reset off both valid stages.
-# Stage 1 loads from u_pass_through._1161_, an AND3 of !rst_q (_0_), !rst (_581_) and
-# pt_in_valid after its hold buffer (C). Stage 2 loads from u_pass_through._1162_, an AND2
-# of the stage 1 valid (A) and !rst_q (B). Each reset input moves to the net of the valid
-# input of its own gate, which makes the gate a buffer of the valid and keeps each
-# stage's path and its hold delay as they were.
+# Stage 1 loads from u_pass_through._1161_, an AND3 of !rst_q (A, net _0_), !rst (B, net
+# _581_) and pt_in_valid (C), which comes from the port through the hold buffer hold7645
+# and the input buffer input333. A and B take pt_in_valid from ahead of the input buffer,
+# on net7645, since net333 after it runs on M5 and M6 and would take those masks with it.
+# The gate is then a buffer of pt_in_valid. Its falling output comes one buffer earlier,
+# which costs the hold check about 20 ps of the 50 ps that it has at FF.
+# Stage 2 loads from u_pass_through._1162_, an AND2 of the stage 1 valid (A) and !rst_q
+# (B). B moves to the net of A.
 set valid_flop {u_pass_through.g_group\[0\].u_stage2_gate.enable$_SDFF_PP0_}
+set stage1_valid {u_pass_through.g_group\[0\].u_stage2_gate.enable}
 find_pin $valid_flop D u_pass_through._579_
 find_pin u_pass_through.out_valid\$_SDFF_PP0_ D u_pass_through._580_
 find_pin u_pass_through._1161_ Y u_pass_through._579_
+find_pin u_pass_through._1161_ C net333
+find_pin input333 Y net333
+find_pin input333 A net7645
+find_pin hold7645 A pt_in_valid
 find_pin u_pass_through._1162_ Y u_pass_through._580_
-tie_to_valid u_pass_through._1161_ A u_pass_through._0_ C
-tie_to_valid u_pass_through._1161_ B u_pass_through._581_ C
-tie_to_valid u_pass_through._1162_ B u_pass_through._0_ A
+find_pin u_pass_through._1162_ A $stage1_valid
+move_pin u_pass_through._1161_ A u_pass_through._0_ net7645
+move_pin u_pass_through._1161_ B u_pass_through._581_ net7645
+move_pin u_pass_through._1162_ B u_pass_through._0_ $stage1_valid
 
 # Find the nets whose pins changed, and take their wires off
 set changed {}
