@@ -59,8 +59,9 @@ proc move_pin {inst_name pin from_net to_net} {
 # _581_) and pt_in_valid (C), which comes from the port through the hold buffer hold7645
 # and the input buffer input333. A and B take pt_in_valid from ahead of the input buffer,
 # on net7645, since net333 after it runs on M5 and M6 and would take those masks with it.
-# The gate is then a buffer of pt_in_valid. Its falling output comes one buffer earlier,
-# which costs the hold check about 20 ps of the 50 ps that it has at FF.
+# The gate is then a buffer of pt_in_valid. Its path skips the input buffer, and the hold
+# buffer, with two more pins and about 17 um more wire, is as much slower, so the hold check
+# of stage 1 stays near its 50 ps at FF.
 # Stage 2 loads from u_pass_through._1162_, an AND2 of the stage 1 valid (A) and !rst_q
 # (B). B moves to the net of A.
 set valid_flop {u_pass_through.g_group\[0\].u_stage2_gate.enable$_SDFF_PP0_}
