@@ -4,10 +4,13 @@ Integration
 ``nfu`` is delivered as an ASAP7 hard macro, one for each of the chip's
 eight compute clusters, with its GDS, LEF, Liberty timing models at SS and FF,
 the final netlist, the parasitics, the functional constraints and its pin
-list. Release 1.3 (build inputs of commit 1ed0d4b), a metal-only revision of
-release 1.2 (commit 6384676), is signed off, and so is release 1.2. Release
-1.3 is described under *Release 1.3*, and the measured figures and open items
-are listed at the end, under *Results* and *Open items*.
+list. Release 1.4 (build inputs of commit 5b88f6d) is signed off. It is a
+metal-only revision of release 1.3 (build inputs of commit 1ed0d4b), itself a
+metal-only revision of release 1.2 (commit 6384676). Both earlier releases
+were signed off with a ``shift`` mode that held ``scan_en`` at 1, so it was
+not timed for them; their ``scan_en`` tree is release 1.4's. Releases 1.3 and 1.4 are described under
+their own headings, and the measured figures and open items are listed at the
+end, under *Results* and *Open items*.
 
 Views
 -----
@@ -302,6 +305,67 @@ layer-by-layer XOR of the two files (``make rev-masks``), all lie within
 Every base layer and every layer from V4 up is unchanged, so a chip that
 carries release 1.2 takes release 1.3 with new M1 to M4 and V1 to V3 masks.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a pass-through that carries on through a
+compute reset, made on release 1.3's layout by metal and via changes alone
+(specification, section *Metal-only revision*). In releases 1.2 and 1.3 a
+compute reset of the block stops the read returns of the units east of it and
+loses every word offered during the reset. In release 1.4 every word leaves
+two cycles after it is taken, whatever ``rst_n`` does, and ``pt_out_valid``
+is no longer held low during ``rst_n`` (interface, sections *Pass-through*
+and *Releases*). The register map and ``CAPABILITY`` are release 1.3's.
+
+``make rev2-route rev2-gds rev2-views`` builds it in ``build/nfu_rev2/`` from
+release 1.3's ``build/nfu_rev/final.odb``, and ``make rev2-signoff`` signs it
+off. The LEF and the pin list are equal to release 1.2's, and only the GDS,
+netlist, parasitics and timing models are new. No spare is used, so the six
+of release 1.3 stay in use and the other 309 stay tied.
+
+The change moves three pins of two gates in the pass-through, at about
+(20, 9) and (37, 9) um, and routes three nets again on M2 to M4. The masks
+that differ between release 1.3's GDS and release 1.4's (``make rev2-masks``)
+all lie within (1.8, 2.8) to (55.0, 12.9) um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Changed area (um2)
+     - Polygons
+     - Cause
+   * - V1
+     - 0.0016
+     - 5
+     - pin vias of the moved pins and rerouted nets
+   * - M2
+     - 1.021
+     - 41
+     - rerouted nets
+   * - V2
+     - 0.024
+     - 74
+     - rerouted nets
+   * - M3
+     - 0.325
+     - 59
+     - rerouted nets
+   * - V3
+     - 0.018
+     - 42
+     - rerouted nets
+   * - M4
+     - 0.959
+     - 21
+     - rerouted nets
+
+Every base layer, M1 and every layer from V4 up are release 1.3's, so a chip
+that carries release 1.3 takes release 1.4 with new V1 to V3 and M2 to M4
+masks, and one that carries release 1.2 takes both changes with new M1 to M4
+and V1 to V3 masks.
+
 Clocks and port budgets
 -----------------------
 
@@ -362,9 +426,10 @@ for each budget are in *Specification*, section *Timing budgets*.
      - 2.5 ns
    * - ``scan_en``
      -
-     - held at 0
+     - held at 0, timed in ``shift``
 
-In ``shift`` every port has 3.0 ns outside on each side.
+In ``shift`` every port has 3.0 ns outside on each side, ``scan_en``
+included (see *Test*).
 
 Resets
 ------
@@ -407,8 +472,17 @@ Every flop is a scan flop. ``scan_en`` high selects scan shift at up to
      - ``cfg_clk``
      - Chain 7, configuration side
    * - ``scan_en``
-     - both
+     - ``clk``
      - Shift enable, 0 in functional mode
+
+``scan_en`` is timed in ``shift`` like the other ports, with 3.0 ns outside
+on each side of ``clk``, to the scan-enable pin of every scan flop and the test
+enable of every clock gate (10,136 pins), and across to the ``cfg_clk`` flops
+of chain 7, since both clocks shift in phase. Change it between the last shift
+and the capture edge, and between the capture edge and the next shift, no
+earlier than the mean clock arrival at the registers after the edge before,
+and at least 1.29 ns before the mean arrival of the edge that must see it.
+Both figures are under *Results*.
 
 The chains never mix clocks. Each flop inverts the shifted bit, so a chain of
 odd length returns the inverse of what it was given. The length of each chain
@@ -459,12 +533,13 @@ their timing and power rest on the kit's typical-only views.
 Results
 -------
 
-The figures below, and those under *Open items*, are release 1.3's, from
-run 21, a build from an empty folder described in the run record *Runs 20
-and 21: release 1.3*. Release 1.2's own build in the same run, like runs 18
-and 19 before it, gave the same figures, since the revision's paths through
-the spares in use have at least 268 ps of setup slack at SS and 78 ps of hold
-slack at FF (``make rev-spare-paths``). Timing is on the extracted parasitics with the built clock tree.
+The figures below, and those under *Open items*, are release 1.4's, from
+run 22, described in the run record *Runs 22 and 23: release 1.4*. Releases
+1.2 and 1.3 gave the same figures in their own runs (18, 19 and 21), since
+the paths through release 1.3's spares have at least 268 ps of setup slack
+at SS and 78 ps of hold slack at FF (``make rev-spare-paths``) and release
+1.4 changes two gates of the pass-through alone. Timing is on the extracted
+parasitics with the built clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +547,7 @@ slack at FF (``make rev-spare-paths``). Timing is on the extracted parasitics wi
 
    * - Figure
      - Limit
-     - Run 21
+     - Run 22
    * - Worst setup slack, SS, both modes
      - no negative slack; 5 ps of the block's own margin
      - +9.0 ps (``func``)
@@ -483,8 +558,14 @@ slack at FF (``make rev-spare-paths``). Timing is on the extracted parasitics wi
      - no negative slack
      - setup +9.0 ps (SS), hold +3.9 ps (FF)
    * - Port register skew from the mean arrival at SS
-     - 44.4 ps
-     - 32.5 ps
+     - 44.4 ps in ``func``, 500 ps in ``shift``
+     - 32.5 ps in ``func``, 34.7 ps in ``shift``
+   * - ``scan_en`` in ``shift``, worst setup and hold slack
+     - no negative slack at any of the 10,136 enable pins
+     - setup +5.71 ns (SS), hold +93.0 ps (SS) and +39.0 ps (FF)
+   * - ``scan_en`` settle time before the mean clock arrival
+     -
+     - 1.29 ns (SS), 0.77 ns (FF)
    * - Clock pin slew at TT
      - 60 ps
      - 47.8 ps
@@ -533,7 +614,7 @@ Open items
    :widths: 30 30 40
 
    * - Item
-     - Run 21
+     - Run 22
      - What it means for you
    * - Pessimism of the timing models
      - outputs' worst setup slack 18.5 ps (SS) and 12.2 ps (FF) below the

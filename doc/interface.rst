@@ -424,10 +424,12 @@ Pass-through
 ~~~~~~~~~~~~
 
 ``pt_out_data`` and ``pt_out_valid`` give ``pt_in_data`` and ``pt_in_valid``
-exactly two ``clk`` cycles later. The data registers are loaded only with a
-valid word, so ``pt_out_data`` holds the last valid word while
-``pt_out_valid`` is low. The pass-through does not depend on the register map
-or the rest of the block. ``rst_n`` clears its two valid bits.
+exactly two ``clk`` cycles later, in every cycle. A word taken at edge n leaves
+with ``pt_out_valid`` high at edge n + 2. The data registers are loaded only
+with a valid word, so ``pt_out_data`` holds the last valid word while
+``pt_out_valid`` is low. The pass-through does not depend on the register map,
+on ``rst_n`` or on the rest of the block, and it has no reset. Its valid bits
+are known from the second ``clk`` edge after ``pt_in_valid`` is known.
 
 Registers
 ---------
@@ -537,11 +539,11 @@ last result row. ``cfg_irq`` is high while any bit of ``ERROR`` or ``EVENT``
 is set together with its enable in ``IRQ_ENABLE``. It follows the registers
 by up to 4 ``cfg_clk`` cycles.
 
-Versions of the register map
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Two versions of the block exist, and ``CAPABILITY.version`` tells them apart.
-Everything else in this document holds for both.
+Three releases of the block exist. They differ only as the table gives, and
+``CAPABILITY.version`` tells release 1.2 from the later two.
 
 .. list-table::
    :header-rows: 1
@@ -549,14 +551,24 @@ Everything else in this document holds for both.
 
    * - Release
      - ``CAPABILITY``
-     - Register map
+     - Difference
    * - 1.2
      - 0x0001_0041
-     - A write to ``TABLE_INDEX`` is always carried out.
+     - A write to ``TABLE_INDEX`` is always carried out. ``rst_n`` clears the
+       pass-through's valid bits, as in release 1.3.
    * - 1.3
      - 0x0002_0041
      - A write to ``TABLE_INDEX`` is refused while the tables are locked, as
-       above. Release 1.3 is a metal-only revision of release 1.2's layout.
+       above. ``rst_n`` clears the pass-through's valid bits: counting from
+       the first ``clk`` edge that samples ``rst_n`` low, ``pt_out_valid`` is
+       low from edge 4, and every word taken from edge 3 to the second edge
+       after the first that samples ``rst_n`` high is lost (N + 1 words for a
+       reset of N cycles). A metal-only revision of release 1.2's layout.
+   * - 1.4
+     - 0x0002_0041
+     - The register map of release 1.3, and the pass-through carries on
+       through ``rst_n`` as above. A metal-only revision of release 1.3's
+       layout.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -601,10 +613,10 @@ low for at least its minimum length.
    * - ``rst_n``
      - 32 ``clk`` cycles
      - Clears the compute domain: every register of the map to its reset
-       value, any pass in progress, the pass-through valid bits and the
-       compute side of the register crossing. The memories keep their
-       contents, so the sampler tables survive. An open register access ends
-       with ``cfg_err``.
+       value, any pass in progress and the compute side of the register
+       crossing. The memories keep their contents, so the sampler tables
+       survive. An open register access ends with ``cfg_err``. The
+       pass-through carries on.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Clears the configuration side of the register crossing and
@@ -615,8 +627,8 @@ low for at least its minimum length.
 ``rst_n`` passes through three register stages before it reaches the
 control registers of each unit. From the fourth ``clk`` edge after ``rst_n``
 falls until at least the fourth edge after it rises, ``s_axis_tready``,
-``rnd_ready``, ``m_axis_tvalid`` and ``pt_out_valid`` are low, so no stream
-transfer is taken while the logic behind it is in reset. Beats taken in the
+``rnd_ready`` and ``m_axis_tvalid`` are low, so no stream transfer is taken
+while the logic behind it is in reset. Beats taken in the
 three cycles after ``rst_n`` falls are lost with the rest of the pass. From the
 first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, and while it stays low,
 ``cfg_ack`` and ``cfg_irq`` are low.

@@ -295,8 +295,9 @@ Clocks, resets and modes
      - functional mode
      - ``scan_en`` = 0
    * - ``shift``
-     - scan shift mode
-     - ``scan_en`` = 1, both clocks at 100 MHz
+     - scan mode
+     - both clocks at 100 MHz, ``scan_en`` timed as a port, so shift and
+       capture are both timed
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 on-chip variation on cells and nets and 10% on the memories. Setup is signed
@@ -398,8 +399,9 @@ Compute reset
 ~~~~~~~~~~~~~
 
 A reset of the compute domain alone abandons any pass, clears every register
-of the register map and the pass-through valid bits, and leaves the memories
-as they are. The configuration side sees the compute domain in reset through a
+of the register map, and leaves the memories as they are. The pass-through
+has no reset and carries on, since it is the cluster's read-return bus and the
+units east of the block depend on it. The configuration side sees the compute domain in reset through a
 two-register synchronizer and ends any open access with ``cfg_err``. The
 compute side acts only on a rise of the request that it has seen after the
 request was low since its own reset, so an access is never carried out twice.
@@ -482,6 +484,11 @@ project sets the others:
      - Case analysis
 
 In ``shift`` every port has 3.0 ns on each side, 30% of the shift period.
+``scan_en`` has that budget too, on ``clk``. It is timed to the scan-enable
+pin of every scan flop and the test enable of every clock gate, since the test
+program changes it between the last shift and the capture, and back, with the
+clocks running. Both clocks shift in phase, so the same budget also times it
+to the ``cfg_clk`` flops of chain 7.
 
 The pass-through has its input to stage 1 and stage 2 to output at about 460
 ps each, and one full cycle from stage 1 to stage 2 across the block.
@@ -766,6 +773,44 @@ in the scratch layout. The make target runs up to four attempts.
 The sign-off configuration ``signoff/nfu_rev.toml`` keeps ports, placement,
 base layers, clock tree, pins, pin order and outline against release 1.2's
 ``final.odb``, and holds the wires of V4 to M9 as they were.
+
+Release 1.4 is a second metal-only change, made on release 1.3's final layout.
+It takes the compute reset off the pass-through's two valid stages (interface,
+*Pass-through*), so that a compute reset of the block no longer stops the
+cluster's read returns. The RTL and bench change stands in
+``eco/revision2.patch``, which the make targets apply to a copy after
+``eco/revision.patch``. The synthesized RTL is four cells smaller (60,383
+cells) and is the reference for equivalence.
+
+No spare is needed, since each valid stage already loads through a gate whose
+other inputs carry the reset. ``eco/patch2.tcl`` moves those inputs onto the
+valid, which leaves each gate a buffer of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Change
+   * - Stage 1 valid
+     - ``u_pass_through._1161_`` is an AND3 of ``!rst_q``, ``!rst`` and
+       ``pt_in_valid`` after its hold and input buffers. Its two reset inputs
+       take ``pt_in_valid`` from between the hold buffer and the input buffer
+       (``net7645``), because the net after the input buffer runs on M5 and M6
+       and its route would change those masks. The falling output then comes
+       one buffer earlier.
+   * - Stage 2 valid
+     - ``u_pass_through._1162_`` is an AND2 of the stage 1 valid and
+       ``!rst_q``. The reset input takes the stage 1 valid.
+
+The pass-through's reset register, its inverter of ``rst`` and the two gates
+stay in place. The register still shifts in its scan chain, and neither its
+output nor the inverter's drives functional logic. Four nets change their pins, and three of them
+are routed again, on M2 to M4 with the route of release 1.3. The fourth is
+the inverter's output, which keeps only its driver. The sign-off
+configuration ``signoff/nfu_rev2.toml`` keeps ports, placement, base layers,
+clock tree, pins, pin order and outline against release 1.3's ``final.odb``,
+and holds the wires of V4 to M9 as they were.
 
 Budgets
 -------

@@ -231,3 +231,13 @@ memories.
      - 0 router, deck passed
      - 60,387 synthesized, 63,816 placed
      - 9,388 (sign-off)
+   * - :doc:`r22_release14`, run 22
+     - bac0292, then 4b89936
+     - releases 1.2 and 1.3 rebuilt from an empty folder with their recorded checksums; release 1.4 on release 1.3's ``final.odb``: three pin moves, three nets routed on M2 to M4 in one attempt, GDS; whole sign-off run with ``scan_en`` timed in ``shift``, SIGNOFF PASS, recorded
+     - +9.0 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,383 synthesized, 63,816 placed
+     - 9,388 (sign-off)
