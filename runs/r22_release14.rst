@@ -11,9 +11,13 @@ Run 22 rebuilt releases 1.2 and 1.3 in a fresh clone of bac0292 from an empty
 build folder (``make gds views rev-gds rev-views``), and release 1.4 was then
 made and signed off on that build folder from the main checkout at 4b89936
 (``make rev2-route rev2-gds rev2-views``, then ``make -k -j3 rev2-signoff
-SIGNOFF_ARGS=--record``). Run 23 builds all three again in a fresh clone of
-4b89936 from an empty folder. Both ran at four threads and eight for detailed
-routing.
+SIGNOFF_ARGS=--record``). Commit 5b88f6d then changed a comment of
+``eco/patch2.tcl`` alone; ``make`` ran the patch again on run 22's folder and
+wrote a byte-identical ``1_patch.odb``, and nothing after it. Run 23 built
+all three again in a fresh clone of 4b89936, moved to 5b88f6d during release
+1.2's detailed routing, from an empty folder (``make gds views rev-gds
+rev-views rev2-gds rev2-views``, 01:56 to 03:37). Both ran at four threads and
+eight for detailed routing.
 
 The pass-through and the compute reset
 --------------------------------------
@@ -219,6 +223,24 @@ Release 1.4's files in run 22 (MD5, first 12 digits): ``1_synth.v``
 de72a3358db8. Releases 1.2 and 1.3 in run 22 had their recorded checksums
 (``final.odb`` 9993327a2d96 and a6925dd80bfd, GDS 33aeccea215e and
 ac835d44847d), and ``7_grt.odb`` was 7ef4e857a9d5, as in run 21.
+
+``signoff run signoff/nfu_rev2.toml --release`` ran from 02:58 to 03:43 in a
+worktree of 254387f beside the locked limits, on run 22's build folder, and
+ended in SIGNOFF PASS with 30 checks passed, ``lock`` and ``record`` (24 of
+24) among them.
+
+Run 23 repeated run 22
+----------------------
+
+Every file that run 23 wrote had run 22's checksum: release 1.2 from
+``1_synth.v`` (f6b3a2d652ef) to ``final.odb`` (9993327a2d96) and its GDS,
+release 1.3's ``1_patch.odb``, ``final.odb`` and GDS, and release 1.4's
+``1_patch.odb`` (b2074f5af239), ``final.odb``, DEF, netlist and GDS. The
+views of all three releases were byte-identical, the Liberty models and
+spare lists included, and their SPEF files were equal but for the ``*DATE``
+line. ``7_grt.odb`` differed in its bytes again (56262bff3629 against
+7ef4e857a9d5), as recorded for release 1.2, with the same ``8_route.odb``
+after it.
 
 Not run
 -------

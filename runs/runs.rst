@@ -241,3 +241,13 @@ memories.
      - 0 router, deck passed
      - 60,383 synthesized, 63,816 placed
      - 9,388 (sign-off)
+   * - :doc:`r22_release14`, run 23
+     - 4b89936 to 5b88f6d
+     - releases 1.2, 1.3 and 1.4 from an empty folder to their views, byte-identical to run 22 but for the SPEF dates and ``7_grt.odb``; ``--release`` of release 1.4 on run 22's folder SIGNOFF PASS; release 1.4
+     - +9.0 at sign-off
+     - 0
+     - +3.9 at sign-off
+     - 0
+     - 0 router, deck passed
+     - 60,383 synthesized, 63,816 placed
+     - 9,388 (sign-off)

@@ -45,6 +45,12 @@ Run 22 rebuilt releases 1.2 and 1.3 in a fresh clone from an empty build
 folder with their recorded checksums, and release 1.4 was made and signed
 off on that folder (runs/r22_release14.rst): SIGNOFF PASS with 29 checks
 passed, `frozen` 17 of 17 against release 1.3, and every own check passed.
+`signoff run signoff/nfu_rev2.toml --release`, run from a worktree of 254387f
+beside the locked limits on run 22's folder, ended in SIGNOFF PASS with 30
+checks passed (`lock` and `record` among them), and `signoff/pending` is
+empty. Run 23 built all three releases again in a fresh clone from an empty
+folder, byte-identical to run 22 through every view but for the SPEF files'
+dates and the storage of `7_grt.odb`.
 The RTL of release 1.2 is that of release 1.0, frozen at 08bb358. The
 memories' timing and power rest on the kit's typical-only fakeram views, so
 those figures are estimates.
@@ -98,11 +104,11 @@ rebuilds of release 1.2 in runs 21 and 22 gave the same files.
 | Power ratios at TT, standard cells | idle 15%, quarter rate 40% of full load | idle 14.0%, quarter rate 39.5% (2.68 and 7.53 mW of 19.08 mW) | `scripts/power_ratios.py` |
 | Hold buffers | aim under 2,000 | 1,902 after the tree, 1,909 in all (none in the ECO or the revision) | flow logs of run 18 |
 | Views read back | every view; model at most 5 ps above the block in setup by group and in hold by port | passed: LEF, pins, supplies, netlist, both corners' two models; setup -0.86 ps (SS) and +1.37 ps (FF) by group; hold at every port at least 0.90 ps below the block's; LEF and pin list equal to release 1.2's | `make rev2-check-views` |
-| Builds that repeat | two builds of one commit alike | release 1.2 in runs 21 and 22 byte-identical to runs 18 and 19 through every view but for the storage of `7_grt.odb` (the same design); release 1.3 in runs 20, 21 and 22 byte-identical from `1_patch.odb` to the GDS | runs/r18_release12.rst, runs/r20_release13.rst, runs/r22_release14.rst |
+| Builds that repeat | two builds of one commit alike | release 1.2 in runs 21 to 23 byte-identical to runs 18 and 19 through every view but for the storage of `7_grt.odb` (the same design); release 1.3 in runs 20 to 23 byte-identical from `1_patch.odb` to the GDS; release 1.4 in runs 22 and 23 byte-identical from `1_patch.odb` through every view | runs/r18_release12.rst, runs/r20_release13.rst, runs/r22_release14.rst |
 | Metal-only revision | cells, clock tree, pins and layers from V4 up kept | against release 1.3: 0 cells added, removed, resized or moved, 4 nets with new wiring, `frozen` 17 of 17 | sign-off `frozen` |
 | Masks changed | as few as the change needs | against release 1.3: V1, M2, V2, M3, V3, M4 (0.0016 to 1.02 um2 a layer, all within 54 x 10 um) | `make rev2-masks` |
 | New tests on the earlier RTL | fail | `passthrough` on release 1.3's RTL: BENCH FAIL, `pt_out_valid 0, expected 1` from the first reset; `index_lock` on release 1.2's: BENCH FAIL with 10 errors | runs/r22_release14.rst, runs/r20_release13.rst |
-| Sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS, 29 passed (run 22); release 1.3: SIGNOFF PASS, 29 passed, and `--release` SIGNOFF PASS, 30 passed (run 21); release 1.2 rebuilt: SIGNOFF PASS, 28 passed (run 21) | `make -k rev2-signoff`, `make -k rev-signoff`, `signoff run --release`, `make -k signoff` |
+| Sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS, 29 passed, and `--release` SIGNOFF PASS, 30 passed (run 22); release 1.3: SIGNOFF PASS, 29 passed, and `--release` SIGNOFF PASS, 30 passed (run 21); release 1.2 rebuilt: SIGNOFF PASS, 28 passed (run 21) | `make -k rev2-signoff`, `make -k rev-signoff`, `signoff run --release`, `make -k signoff` |
 
 Open items, none of which is a sign-off miss:
 
