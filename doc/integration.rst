@@ -7,8 +7,8 @@ the final netlist, the parasitics, the functional constraints and its pin
 list. Release 1.4 (build inputs of commit 5b88f6d) is signed off. It is a
 metal-only revision of release 1.3 (build inputs of commit 1ed0d4b), itself a
 metal-only revision of release 1.2 (commit 6384676). Both earlier releases
-were signed off with a ``shift`` mode that held ``scan_en`` at 1, so it was
-not timed for them; their ``scan_en`` tree is release 1.4's. Releases 1.3 and 1.4 are described under
+are signed off as well, with ``scan_en`` timed in ``shift`` as for release
+1.4, whose ``scan_en`` tree is theirs. Releases 1.3 and 1.4 are described under
 their own headings, and the measured figures and open items are listed at the
 end, under *Results* and *Open items*.
 

@@ -242,11 +242,19 @@ line. ``7_grt.odb`` differed in its bytes again (56262bff3629 against
 7ef4e857a9d5), as recorded for release 1.2, with the same ``8_route.odb``
 after it.
 
-Not run
--------
+Releases 1.2 and 1.3 with the new shift.sdc
+--------------------------------------------
 
-Releases 1.2 and 1.3 were not signed off again with the new ``shift.sdc``.
-Their ``scan_en`` tree is release 1.4's, and the ``scan_en`` check on release
-1.2's layout passed with the figures above; sign-off's other shift checks ran
-on release 1.2's layout with the new SDC for ``sdc``, ``exceptions``,
-``constrained`` and ``crossings``, and passed.
+``signoff run signoff/nfu_rev.toml`` on run 22's folder first ended in
+SIGNOFF FAIL with 29 passed and ``record`` failed, since the recorded
+figures were those of the old ``shift.sdc``::
+
+    exceptions, 9, recorded as 10 (within 0.02)
+    timed_endpoints, 52268, recorded as 42118 (within 842)
+
+Both releases were then signed off with ``--record`` side by side (04:23 to
+05:07): release 1.3 SIGNOFF PASS with 29 passed, release 1.2 SIGNOFF PASS
+with 28 passed, each with setup +9.02 ps, hold +3.91 ps and ``shift`` setup
++5.71 ns from ``scan_en``. Their recorded rows now give 9 exceptions and
+52,268 timed endpoints. Neither ran ``make signoff``'s own checks again; the
+``scan_en`` check ran on release 1.2's layout with the figures above.

@@ -38,8 +38,8 @@ every stage of both are unchanged.
   that it was timed in no mode. On the signed-off layout it meets at all
   10,136 enable pins (setup +5.71 ns at SS, hold +39.0 ps at FF) and must be
   steady 1.29 ns before the clock edge that must see it (doc/integration.rst,
-  *Test*). Releases 1.2 and 1.3 were signed off before this change; their
-  `scan_en` tree is release 1.4's.
+  *Test*). Releases 1.2 and 1.3, whose `scan_en` tree is release 1.4's,
+  were signed off again with it.
 
 Run 22 rebuilt releases 1.2 and 1.3 in a fresh clone from an empty build
 folder with their recorded checksums, and release 1.4 was made and signed
@@ -148,7 +148,9 @@ Open items, none of which is a sign-off miss:
   `scan_en` by a test program that changes it with the clocks stopped. The
   file is an input of release 1.2's stages and is left as it is; sign-off
   times `scan_en` in `shift` without that assumption.
-- Releases 1.2 and 1.3 were not signed off again with the new `shift.sdc`.
+- Releases 1.2 and 1.3 were signed off again with the new `shift.sdc`
+  (SIGNOFF PASS, 28 and 29 passed, recorded), but their own checks were not
+  run again; the `scan_en` check passed on release 1.2's layout.
 - `passthrough` applies `rst_n` alone; `cfg_rst_n`, and both resets
   together, meet pass-through traffic only in `resets`, whose traffic is
   random. Verilator is two-state, so the pass-through's unknown start before
