@@ -1,4 +1,4 @@
-# Sines-NFU hard macro, sign-off settings shared by release 1.2 and its revision
+# Sines-NFU hard macro, sign-off settings shared by releases 1.2, 1.3 and 1.4
 
 # The bench run whose activity gives power, full load unless the power ratios ask for another
 [vars]
